@@ -1,0 +1,394 @@
+Duduk-FHRX interface
+====================
+
+Duduk-FHRX takes eCPRI section payloads of beamspace uplink data from the
+fronthaul parser, expands every active beam's record to 16-bit I/Q and holds a
+section as a tile of 64 beams x 8 PRBs, which the beamspace detector reads one
+record per cycle. This page gives what is seen at the ports and registers,
+fully enough to verify the block from them. The implementation is in
+``plan.rst``.
+
+Clocks and resets
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Description
+   * - ``clk_core``
+     - in
+     - Core clock, 1.10592 GHz (0.904 ns). Ingress, grid and detector port.
+   * - ``clk_cfg``
+     - in
+     - Register clock, ``clk_core`` divided by two (1.808 ns). Every rising
+       edge of ``clk_cfg`` coincides with a rising edge of ``clk_core``.
+   * - ``rst_core_n``
+     - in
+     - Active low, synchronous to ``clk_core``. Resets the core domain.
+   * - ``rst_cfg_n``
+     - in
+     - Active low, synchronous to ``clk_cfg``. Resets the AXI4-Lite slave.
+
+Each reset is sampled by one flop of its own clock, and the domain's logic is
+reset from that flop. The ready outputs of a domain are cleared from the reset
+port itself, so they are low from the first edge that samples the reset low,
+one edge before the logic behind them resets. A transfer taken on that first
+edge is accepted and then lost to the reset. After the reset port returns
+high, the ports accept transfers from the first cycle, and a transfer in that
+cycle is handled normally.
+
+``rst_core_n`` alone clears everything in the core domain: both tile halves
+return to free, any tile held by the detector is withdrawn, records in flight
+are dropped and the counters read zero. While it is low, ``s_axis_tready``,
+``det_req_ready``, ``det_tile_ready`` and ``det_rsp_valid`` are low. A section
+that was partly received is lost; the first beat accepted after the reset is
+taken as the first mask beat of a new section. The SRAM contents are not
+cleared, which is never visible because inactive positions read as zeros and a
+half is presented only after a whole section was written to it. The AXI4-Lite
+slave goes on answering during a core reset; the counters read zero and
+``STATUS`` reads both halves free.
+
+``rst_cfg_n`` alone resets the AXI4-Lite slave. While it is low,
+``s_axil_awready``, ``s_axil_wready`` and ``s_axil_arready`` are low, and
+``s_axil_bvalid`` and ``s_axil_rvalid`` fall at the first edge of ``clk_cfg``
+that samples it. A transaction whose response was not yet sent is dropped; a
+counter clear accepted before the reset may or may not take effect. The core
+domain keeps running, and its counters keep counting.
+
+Ingress
+-------
+
+AXI4-Stream slave on ``clk_core``, on the north edge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Description
+   * - ``s_axis_tvalid``
+     - in
+     - 1
+     - Beat valid
+   * - ``s_axis_tready``
+     - out
+     - 1
+     - Beat accepted at a rising edge where ``tvalid`` and ``tready`` are high
+   * - ``s_axis_tdata``
+     - in
+     - 256
+     - Beat data
+   * - ``s_axis_tlast``
+     - in
+     - 1
+     - Last beat of a section
+   * - ``s_axis_tuser``
+     - in
+     - 26
+     - Section sideband, read on the first beat of a section only:
+       ``[11:0]`` section ID, ``[15:12]`` symbol, ``[25:16]`` start PRB
+
+Section format
+~~~~~~~~~~~~~~
+
+A section carries eight PRBs of 64 beams. Its first two beats are the masks:
+beat 0 holds the 64-bit active-beam masks of PRBs 0 to 3, beat 1 those of PRBs
+4 to 7, PRB p in bits ``64(p mod 4)+63 : 64(p mod 4)``. Bit b of PRB p's mask is
+set when beam b is active in PRB p.
+
+The payload starts at bit 0 of beat 2. It holds one 224-bit record for each
+active beam, in PRB order and, within a PRB, in beam order, packed without gaps.
+Record k occupies payload bits ``224k+223 : 224k``, where payload bit i is bit
+``i mod 256`` of beat ``2 + i div 256``. With N active beams the payload takes
+``P = ceil(7N/8)`` beats, so the section is ``2 + P`` beats long and
+``s_axis_tlast`` is set on beat ``1 + P`` alone. Bits after the last record are
+padding and are ignored. A section with no active beam is two beats long.
+
+Within a record, bits ``3:0`` are the block exponent e (0 to 15). RE r (0 to
+11) has its I mantissa in bits ``18r+12 : 18r+4`` and its Q mantissa in bits
+``18r+21 : 18r+13``, both 9-bit two's complement. Bits ``223:220`` are padding.
+
+Expansion
+~~~~~~~~~
+
+Each mantissa m becomes the 16-bit value ``sat16(m * 2^e)``, where sat16 clamps
+to -32768 and 32767. A record is saturated when at least one of its 24 values
+was clamped. The expanded record is 384 bits, three 128-bit words. Word w
+(0 to 2) holds REs 4w to 4w+3; within it, RE 4w+j has I in bits ``32j+15 : 32j``
+and Q in bits ``32j+31 : 32j+16``. Word w is bits ``128w+127 : 128w`` of the
+expanded record.
+
+Example: e = 3, I = -200 (0x138) gives -1600 (0xF9C0); e = 9, I = 100 gives
+51200, which saturates to 32767 (0x7FFF).
+
+Malformed sections
+~~~~~~~~~~~~~~~~~~
+
+A section is malformed when ``s_axis_tlast`` is not on beat ``1 + P``: either
+earlier (a truncated section, tlast on a mask beat included) or not on that
+beat (a long section). A truncated section ends at its tlast beat. A long one
+is discarded up to and including the next beat with tlast, and every beat up to
+there is accepted. A malformed section gives no tile: the half it was written
+to returns to free once its records have drained, and ``MALFORMED_COUNT``
+counts it once. Its records may count in ``SAT_COUNT`` and ``STALL_COUNT``. The
+next beat after its tlast is the first mask beat of the next section.
+
+Flow control
+~~~~~~~~~~~~
+
+``s_axis_tready`` is a register output. It is low in reset, and otherwise falls
+only when the block cannot take more data: the input buffer is full, because
+the first beat of a section waits until a tile half is free, or because the
+pipeline stalls on bank conflicts. With every beam active and a free half the
+block takes one beat per cycle without a gap. A sender must keep
+``tvalid``, ``tdata``, ``tlast`` and ``tuser`` stable while ``tready`` is low,
+as AXI4-Stream requires.
+
+Detector port
+-------------
+
+On ``clk_core``, on the south edge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Description
+   * - ``det_tile_ready``
+     - out
+     - 1
+     - A tile is held for the detector
+   * - ``det_tile_tag``
+     - out
+     - 26
+     - The tile's section sideband, as ``s_axis_tuser``; valid while
+       ``det_tile_ready`` is high
+   * - ``det_tile_release``
+     - in
+     - 1
+     - The detector is done with the tile; read only while
+       ``det_tile_ready`` is high
+   * - ``det_req_valid``
+     - in
+     - 1
+     - Read request valid
+   * - ``det_req_ready``
+     - out
+     - 1
+     - Request accepted at a rising edge where valid and ready are high
+   * - ``det_req_beam``
+     - in
+     - 6
+     - Beam of the requested record
+   * - ``det_req_prb``
+     - in
+     - 3
+     - PRB of the requested record
+   * - ``det_rsp_valid``
+     - out
+     - 1
+     - Response valid
+   * - ``det_rsp_data``
+     - out
+     - 384
+     - The expanded record, or zeros for an inactive beam
+
+Tiles
+~~~~~
+
+Tiles are presented in the order in which their sections arrived, one at a
+time. While ``det_tile_ready`` is high, ``det_req_ready`` is high too and the
+detector may read any (beam, PRB) of the tile, in any order and as often as it
+likes, one request per cycle. A request accepted at edge n is answered from
+edge n+3 to edge n+4: ``det_rsp_valid`` is high for that one cycle, with the
+expanded record of that beam and PRB if the beam was active in the section's
+mask, and 384 zeros if it was not. Responses come in request order, one for
+each accepted request.
+
+The detector ends a tile by holding ``det_tile_release`` high for one cycle
+while ``det_tile_ready`` is high. If the release is sampled at edge n:
+
+- a request accepted at edge n belongs to the released tile and is answered
+  from it;
+- ``det_tile_ready`` and ``det_req_ready`` are low from edge n to at least
+  edge n+1, so no request is accepted at edge n+1;
+- the next tile, if one is waiting, is presented at edge n+1 at the earliest,
+  so ``det_tile_ready`` can be high again in the cycle after edge n+1;
+- the released half is refilled only after every request accepted up to edge
+  n has been answered.
+
+While ``det_rsp_valid`` is low, ``det_rsp_data`` holds the last response,
+and ``det_tile_tag`` holds the tag of the last tile presented while
+``det_tile_ready`` is low. Both are zero after a core reset.
+
+A release while ``det_tile_ready`` is low is ignored. A request while
+``det_req_ready`` is low is not accepted and has no effect; with no tile ready,
+``det_req_ready`` stays low, so a detector that waits for ``det_req_ready``
+waits for the next tile.
+
+Timing of a tile
+~~~~~~~~~~~~~~~~
+
+A section's tile is presented at most 10 cycles after the edge at which its
+last beat was accepted, when its half had no bank conflict and no other tile
+is held by the detector. Inside, a record's last beat reaches its SRAM write in
+at most 8 cycles, and the tile-ready flop follows the last write.
+
+A tile is read in 512 cycles at one request per cycle, plus three cycles of
+latency and one of release turnaround. A section with every beam active takes
+450 beats, so sections offered back to back wait for a free half. In steady
+state the block takes one section per tile read time, whatever the masks: the
+parser must pace or buffer sections to at most one for every 520 cycles of
+detector reading, plus the detector's own delay in issuing requests and the
+release. Sparse sections are shorter, but their tile takes as long to read.
+
+Registers
+---------
+
+AXI4-Lite slave on ``clk_cfg``, on the west edge, 32-bit data and 12-bit byte
+address.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+   * - ``s_axil_awvalid``, ``s_axil_awready``
+     - in, out
+     - 1
+   * - ``s_axil_awaddr``
+     - in
+     - 12
+   * - ``s_axil_wvalid``, ``s_axil_wready``
+     - in, out
+     - 1
+   * - ``s_axil_wdata``
+     - in
+     - 32
+   * - ``s_axil_wstrb``
+     - in
+     - 4
+   * - ``s_axil_bvalid``, ``s_axil_bready``
+     - out, in
+     - 1
+   * - ``s_axil_bresp``
+     - out
+     - 2
+   * - ``s_axil_arvalid``, ``s_axil_arready``
+     - in, out
+     - 1
+   * - ``s_axil_araddr``
+     - in
+     - 12
+   * - ``s_axil_rvalid``, ``s_axil_rready``
+     - out, in
+     - 1
+   * - ``s_axil_rdata``
+     - out
+     - 32
+   * - ``s_axil_rresp``
+     - out
+     - 2
+
+The slave has one write and one read in progress at a time. The write address
+and data may come in either order or together; each is accepted on its own,
+and the response follows when both are in. Reads and writes are independent.
+Address bits ``1:0`` and ``s_axil_wstrb`` are ignored. ``s_axil_rdata``,
+``s_axil_rresp`` and ``s_axil_bresp`` hold their last values while their valid
+is low, and are zero after a register reset. A mapped address answers
+OKAY (0); an unmapped one answers SLVERR (2), reads zero and writes nothing. Every
+output is a register.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Offset
+     - Name
+     - Access
+     - Reset
+     - Description
+   * - 0x000
+     - ``ID``
+     - RO
+     - 0x46485258
+     - Block identifier
+   * - 0x004
+     - ``GEOMETRY``
+     - RO
+     - 0x2004_0840
+     - ``[7:0]`` beams per PRB (64), ``[15:8]`` PRBs per tile (8),
+       ``[19:16]`` replay buffer depth, ``[31:20]`` records per tile (512);
+       the reset value is for a depth of 4
+   * - 0x008
+     - ``STATUS``
+     - RO
+     - 0
+     - ``[1:0]`` half 0 state, ``[3:2]`` half 1 state: 0 free, 1 filling,
+       2 ready, 3 held by the detector (and until its reads have returned)
+   * - 0x010
+     - ``SAT_COUNT``
+     - RW
+     - 0
+     - Saturated records
+   * - 0x014
+     - ``STALL_COUNT``
+     - RW
+     - 0
+     - Core cycles in which a new record could not advance because the
+       replay buffer was full
+   * - 0x018
+     - ``MALFORMED_COUNT``
+     - RW
+     - 0
+     - Malformed sections
+   * - 0x01C
+     - ``SECTION_COUNT``
+     - RW
+     - 0
+     - Well-formed sections, counted when their tile becomes ready
+
+The counters are 32-bit, stop at 0xFFFFFFFF and live in the core domain,
+cleared by ``rst_core_n``. Any write to a counter clears it. The write response
+is sent only after the clear has taken effect, so a read issued after the
+response never returns a count from before the clear. An event in the core
+cycle in which the clear takes effect is not counted; events in later cycles
+are. A read and a write accepted at the same ``clk_cfg`` edge may be done in
+either order: the read returns the count from before or after the clear.
+
+A read samples the counter in the ``clk_cfg`` cycle after the read address is
+accepted, so counts made up to about two core cycles after the address was
+accepted may be included.
+
+Scan
+----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Description
+   * - ``scan_en``
+     - in
+     - 1
+     - Shift enable, low in functional operation
+   * - ``scan_in``
+     - in
+     - 16
+     - Chain inputs
+   * - ``scan_out``
+     - out
+     - 16
+     - Chain outputs
+
+Sixteen chains, stitched after placement. In the RTL ``scan_out`` is tied low
+and ``scan_in`` is unread. ``scan_en`` also enables every clock gate, so that
+shift reaches every register. Both clocks are driven from the same tester clock
+at 100 MHz in shift.
