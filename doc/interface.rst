@@ -32,9 +32,11 @@ Clocks and resets
      - Active low, synchronous to ``clk_cfg``. Resets the AXI4-Lite slave.
 
 Each reset is sampled by one flop of its own clock, and the domain's logic is
-reset from that flop. The ready outputs of a domain are cleared from the reset
-port itself, so they are low from the first edge that samples the reset low,
-one edge before the logic behind them resets. A transfer taken on that first
+reset from that flop. The ready and valid outputs of a domain are cleared from
+the reset port itself, so they are low from the first edge that samples the
+reset low, one edge before the logic behind them resets. At the edge where the
+logic resets they load their value after reset, so even a reset of one cycle
+leaves no tile, response or ready from before it. A transfer taken on that first
 edge is accepted and then lost to the reset. After the reset port returns
 high, the ports accept transfers from the first cycle, and a transfer in that
 cycle is handled normally.
@@ -133,7 +135,9 @@ beat (a long section). A truncated section ends at its tlast beat. A long one
 is discarded up to and including the next beat with tlast, and every beat up to
 there is accepted. A malformed section gives no tile: the half it was written
 to returns to free once its records have drained, and ``MALFORMED_COUNT``
-counts it once. Its records may count in ``SAT_COUNT`` and ``STALL_COUNT``. The
+counts it once. The records of a malformed section that arrived whole are
+expanded and written to its half, and count in ``SAT_COUNT`` and
+``STALL_COUNT``; a partly received record is dropped. The
 next beat after its tlast is the first mask beat of the next section.
 
 Flow control
@@ -141,8 +145,9 @@ Flow control
 
 ``s_axis_tready`` is a register output. It is low in reset, and otherwise falls
 only when the block cannot take more data: the input buffer is full, because
-the first beat of a section waits until a tile half is free, or because the
-pipeline stalls on bank conflicts. With every beam active and a free half the
+the first beat of a section waits until a tile half is free, because the
+pipeline stalls on bank conflicts, or for a few cycles after a malformed
+section while its records drain. With every beam active and a free half the
 block takes one beat per cycle without a gap. A sender must keep
 ``tvalid``, ``tdata``, ``tlast`` and ``tuser`` stable while ``tready`` is low,
 as AXI4-Stream requires.
@@ -219,8 +224,9 @@ while ``det_tile_ready`` is high. If the release is sampled at edge n:
   edge n+1, so no request is accepted at edge n+1;
 - the next tile, if one is waiting, is presented at edge n+1 at the earliest,
   so ``det_tile_ready`` can be high again in the cycle after edge n+1;
-- the released half is refilled only after every request accepted up to edge
-  n has been answered.
+- the released half is free again at edge n+3, once the SRAM reads of every
+  request accepted up to edge n are done, and the next section can bind to it
+  from then on.
 
 While ``det_rsp_valid`` is low, ``det_rsp_data`` holds the last response,
 and ``det_tile_tag`` holds the tag of the last tile presented while

@@ -1,0 +1,136 @@
+Design review
+=============
+
+The plan was reviewed against the requirements before design work, by working
+concrete cases through it. A second reading of the plan and the requirements
+added cases 12 to 15. Each row gives the failing case, its severity, what was
+changed, and the test or run that covers it. Test names are runs of the
+testbench (``tb/``), model names are the Murphi models (``model/``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 1
+     - With every beam active a section fills a half in 450 beats, but the
+       detector needs 512 reads plus latency, so the third back-to-back
+       section waits. A figure counted from the first payload beat could not
+       see that wait.
+     - serious
+     - The throughput figure counts from the section's first beat offered,
+       less the two mask beats. The workload runs at the line rate with a
+       detector reading at full rate. The back-to-back bound is in the
+       specification.
+     - ``workload``, ``backtoback``
+   * - 2
+     - Section N+2's masks arrive while half 0 is still read. Loading the
+       bitmap at section start, or on the release edge, makes a late request
+       of section N see N+2's bits.
+     - serious
+     - A section binds only to a free half, and the bitmap is written then.
+       The active bit is looked up at the request flop and travels with the
+       read. A half is free only after the release and after every accepted
+       read has returned.
+     - ``release``, model ``tile_ownership``
+   * - 3
+     - Every record in group 0: the replay buffer still holds section N's
+       records when N+1 starts, and they would take N+1's half, or N's half
+       would go ready while its banks are still written.
+     - serious
+     - Each replay entry carries its half. A half becomes ready only when no
+       record of its section is left in the pipeline or the replay buffer.
+     - ``conflict``, model ``scatter_replay``
+   * - 4
+     - Hold repaired to 5 ps in A0 leaves about 2,000 endpoints failing the
+       10 ps hold uncertainty of B0, more than the ECO's 2,000 cells.
+     - serious
+     - The A0 flow repairs hold to a 10 ps margin at SS and FF in both modes,
+       and slew toward 90 ps, within the 8% hold-buffer share.
+     - A0 run record (endpoints under 10 ps), B0 ECO run
+   * - 5
+     - A ready flop with a synchronous clear is still high on the first edge
+       that samples the reset, and gating ready with the reset port breaks
+       the AXI4-Lite budget (904 + 900 + 30 ps of 1,808 ps).
+     - serious
+     - Each reset port is registered once and resets the logic from that
+       flop. The ready flops are cleared from the port, one edge earlier.
+     - ``reset_core``, ``reset_cfg``, sign-off port budgets
+   * - 6
+     - M6 and M8 both run horizontally, so with straps on M1, M5, M6, M8 and
+       M9 the current from M9 reaches M6 only where straps overlap.
+     - serious
+     - M7 straps join M6 and M8.
+     - sign-off ``grid`` and ``ir``
+   * - 7
+     - About 830 nets cross each group's innermost SRAM on M6, plus about 145
+       AXI4-Lite and scan nets at the west group, against about 1,300 tracks
+       less the straps.
+     - serious
+     - Routing bands free of logic above and below each group, the
+       AXI4-Lite and scan wires through the west group's bands, and an M6
+       track budget per group before the first global route.
+     - first global route's congestion map and overflow
+   * - 8
+     - With PRBs 0 to 3 empty, record 0's mask comes one beat before its
+       data, so a deeper prefix network breaks the eight-cycle write latency.
+     - minor
+     - At most two prefix stages and a pass-through join queue.
+     - ``latency``
+   * - 9
+     - The register file's gate enable stays low during ``rst_cfg_n``, so its
+       flops keep their values.
+     - minor
+     - The domain's reset is ORed into every gate's enable.
+     - ``reset_core``, ``reset_cfg``
+   * - 10
+     - The farthest channel is about 230 um from the centre, not 150.
+     - minor
+     - Read path recomputed at about 450 ps of 904.
+     - placed timing at SS
+   * - 11
+     - A core sized from the synthesized area alone measures about 55%
+       routed.
+     - minor
+     - Utilization is taken on the routed layout, and the first outline
+       allows 15% growth.
+     - own utilization check on the routed layout
+   * - 12
+     - A truncated section with all 512 beams active and ``tlast`` on payload
+       beat 100 delivers 114 records. With the bitmap all ones the half could
+       go ready with 398 stale records, or wait for records that never come.
+     - serious
+     - A half goes ready only after ``tlast`` on the expected beat. A
+       malformed section is discarded through its ``tlast``, its cursor and
+       queue entries are cleared, its half returns to free once drained, and
+       it is counted.
+     - ``malformed``
+   * - 13
+     - The detector's release is captured at edge n, but ready flops that
+       react only at edge n+1 accept a request at n+1 against the wrong tile.
+     - serious
+     - The release feeds the D input of both ready flops, so both are low in
+       the next cycle. A request accepted with the release belongs to the old
+       tile.
+     - ``release``, model ``tile_ownership``
+   * - 14
+     - Sparse sections at the line rate arrive every 320 cycles, but a tile
+       still takes about 516 cycles to read, so a bound derived from full
+       masks lets the parser's buffer overflow.
+     - serious
+     - The bound is one tile per tile read time, whatever the masks, and is
+       stated so in the specification.
+     - ``random`` (sparse at line rate)
+   * - 15
+     - Sections C, D and E each have one active beam while the detector holds
+       both halves. E's masks overwrite C's in the mask table before C binds,
+       so C's bitmap is wrong.
+     - serious
+     - A section binds at its first mask beat, which waits for a free half,
+       and its bitmap is written from its own mask beats. The mask table only
+       feeds the cursor.
+     - ``release``, model ``tile_ownership``

@@ -1,0 +1,364 @@
+Duduk-FHRX plan
+===============
+
+Duduk-FHRX is the beamspace uplink fronthaul unpacker of the DU accelerator.
+The accelerator has four of them, one for each 2x100GbE fronthaul port pair.
+Each takes eCPRI section payloads from the fronthaul parser, expands every
+active beam's block-floating-point record to 16-bit I/Q and writes it into a
+ping-pong grid of twelve 256x128 SRAMs, from which the beamspace detector reads
+one 384-bit record per cycle. It is one flat level, ``fhrx``, in ASAP7 at
+1.10592 GHz. The ports, the section format and the registers are specified in
+``interface.rst``; this page is the implementation and its budgets.
+
+Data flow
+---------
+
+A section carries eight PRBs of 64 beams. Two mask beats lead it, and then one
+224-bit record for each active beam, packed without gaps, so record k starts
+at payload bit 224k, which is 32-bit lane (7k mod 8) of payload beat
+floor(7k/8). With every beam active a section is 512 records, 448 payload beats
+and 450 beats in all, or 1.143 records per beat.
+
+The block turns that stream into a tile: 512 expanded records of 384 bits,
+held in one half of the grid, with an active bitmap so that inactive beams
+read as zeros. The detector then reads the tile by beam and PRB, one record per
+cycle, and releases it.
+
+Pipeline
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Module
+     - Function
+   * - ingress
+     - ``fhrx_ingress``
+     - Two-entry skid buffer, so ``s_axis_tready`` is a flop. Section
+       framing: mask beats, payload beats, the expected length from the mask
+       popcount, and malformed-section detection.
+   * - mask table
+     - ``fhrx_mask_table``
+     - Two section buffers of 8 x 64 mask bits in flops. One feeds the
+       cursor while the other loads the next section.
+   * - prefix network
+     - ``fhrx_prefix``
+     - Per-PRB 64-way prefix popcount in at most two stages, which gives
+       every active beam its index within its PRB.
+   * - beam cursor
+     - ``fhrx_cursor``
+     - A 7-bit index within the PRB that advances by two and is compared
+       against every beam's prefix count. Emits the next two active beams
+       each cycle, crossing PRB ends and skipping empty PRBs.
+   * - join queue
+     - ``fhrx_join_queue``
+     - Holds the cursor's (beam, PRB) pairs until the records they belong to
+       arrive, and passes an entry through in the cycle it is written.
+   * - window rotator
+     - ``fhrx_window``
+     - Three-beat window of 24 lanes. Selects 14 lanes at a lane offset of 0
+       to 7, so two records leave each cycle through 8:1 lane muxes.
+   * - expand
+     - ``fhrx_expand``
+     - 48 shift-and-saturate lanes and the saturation flag of each record.
+   * - scatter
+     - ``fhrx_scatter``
+     - Bank group, address and half of each record. One write per group per
+       cycle, oldest candidate first. Drives the registered write bus of
+       each group.
+   * - replay buffer
+     - ``fhrx_replay``
+     - ``REPLAY_DEPTH`` expanded records that lost their group, each with its
+       half and address. Entries outrank new records.
+   * - grid
+     - ``fhrx_grid``
+     - Twelve ``fhrx_sram`` wrappers, the two 512-bit active bitmaps, read
+       select and zero fill.
+   * - tile control
+     - ``fhrx_tile_ctrl``
+     - Ownership of the two halves and the tile handshakes.
+   * - detector port
+     - ``fhrx_det_port``
+     - Registered request and fixed-latency response.
+   * - registers
+     - ``fhrx_regs``
+     - AXI4-Lite slave on ``clk_cfg``, geometry, status and counters.
+   * - wrappers
+     - ``fhrx_sram``, ``fhrx_clock_gate``
+     - ``fakeram_256x128`` and the kit's integrated clock gate.
+
+The front of the pipeline, from ingress to expand, sits in ``fhrx_unpack``.
+Its two streams meet at the join: the cursor gives the k-th active (beam, PRB)
+of the section from the masks alone, and the window gives the k-th record from
+the payload alone, because record positions do not depend on the masks. Both
+streams are in order, so the join pairs them without a record index.
+
+Tile ownership
+~~~~~~~~~~~~~~
+
+Each half is free, filling, ready or held. A section binds to a free half when
+its first mask beat leaves the skid buffer; until a half is free, that beat
+waits there and ``s_axis_tready`` falls once the skid buffer is full. The
+half's active bitmap is written from the two mask beats as they pass, so it
+never depends on what the mask table holds later. A half becomes ready when its
+section ended on the expected beat and all of its records have been written,
+and is then presented to the detector in binding order. It stays held after
+the release until every accepted read has returned its data, and only then is
+free again.
+
+A malformed section returns its half to free once none of its records is left
+in the pipeline or the replay buffer. The framer holds the next section's
+first beat until the front pipeline holds no record of the malformed section,
+and then clears the cursor and join queue of it.
+
+Binding at the first beat costs nothing at the line rate and makes the
+bitmap's source obvious. It also means that a section can never wait inside
+the pipeline for a half, so the replay buffer only ever holds records of
+halves that are filling.
+
+Scatter and bank groups
+~~~~~~~~~~~~~~~~~~~~~~~
+
+A record of beam b in PRB p goes to bank group g = b[0] xor p[0] at address
+{p, b[5:1]}. Bank 3g + w of a half holds word w, so a record is three 128-bit
+writes to the three banks of its group. Each group has one write bus, shared
+by the two halves at its end of the strip, and takes one record per cycle.
+
+With every beam active the two records of a cycle are adjacent beams of one
+PRB and fall in different groups, except where a pair crosses a PRB end (beam
+63 of PRB p and beam 0 of PRB p+1 share a group). That record waits one cycle
+in the replay buffer. Sparse masks with equal parities make longer runs of
+conflicts, which the replay buffer absorbs and, once it is full, the stall
+counter counts.
+
+Each cycle the candidates are the replay entries in age order, then the new
+record of slot 0, then slot 1. Each group takes its oldest candidate. New
+records that lose enter the replay buffer; if they do not all fit in the
+entries left free after this cycle's writes, neither new record is taken and
+the front pipeline stalls.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Value
+   * - Macro
+     - ``fakeram_256x128``, 16.72 x 84 um, pins on the left edge in M4
+   * - Timing view
+     - typical only: 218 ps clock to output, 50 ps setup and hold; derated
+       by 10% in every corner
+   * - Count
+     - 12 = 2 halves x 2 groups x 3 words
+   * - Half
+     - 64 beams x 8 PRBs = 512 records = 1,536 words, exactly six banks
+   * - Write
+     - whole 128-bit words; the block never writes a half that is held
+
+The kit's model of the macro ORs a write into the old word. The block writes
+each word once per tile, but the old tile's contents are still there, so the
+project's own behavioural model, which writes whole words, is the one used in
+simulation.
+
+Clocks and resets
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Mode ``func``
+     - Mode ``shift``
+     - Domain
+   * - ``clk_core``
+     - 904 ps
+     - 10 ns
+     - ingress, pipeline, grid, detector port, counters
+   * - ``clk_cfg``
+     - 1,808 ps
+     - 10 ns
+     - AXI4-Lite slave
+
+``clk_cfg`` is divided from ``clk_core`` outside the block, and each of its
+rising edges coincides with one of ``clk_core``. The two are timed together as
+one clock family, so crossings between them are ordinary timed paths. Register
+values reach the core through core flops, counters are sampled into
+``clk_cfg`` flops in the cycle that the read selects, and a counter clear
+travels as a ``clk_cfg`` pulse that the core turns into a single-cycle clear.
+The two trees are built to the same mean insertion delay, within 30 ps, so
+that the crossings need few hold buffers.
+
+Each reset port is sampled by one flop of its own clock, and the domain's
+logic is reset from that flop. The ready outputs are cleared from the port
+itself, so ready falls one edge before the logic behind it resets and every
+port stays flop to pin. Gating ready with the reset port instead would make an
+input-to-output path of 904 + 900 ps against the 1,808 ps of ``clk_cfg``.
+
+Clock gates come from ``fhrx_clock_gate`` (the kit's ICG, test enable on
+``scan_en``) on the mask buffers, active bitmaps, window beats, replay entries
+and register file. The domain's registered reset is ORed into every gate's
+enable, so a synchronous reset reaches the gated flops.
+
+Modes: in ``func``, ``scan_en`` is held at 0. In ``shift``, ``scan_en`` is 1 and
+both clock ports run at 10 ns. Full scan in 16 chains is stitched by location
+after placement, with chain lengths within 2% of each other and a lockup latch
+wherever a chain changes clock.
+
+There is one level, so the sign-off's timing of ``fhrx`` is already flat. No
+timing across a hierarchy is needed.
+
+Floorplan
+---------
+
+The block is a 4:1 strip between the fronthaul parser on the north edge and
+the beamspace detector on the south edge. Neither neighbour moves, so the
+height is fixed and the strip can only grow in length.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Ports
+   * - north, middle
+     - ``s_axis_*``, ``clk_core``, ``clk_cfg``, ``rst_core_n``, ``rst_cfg_n``
+   * - south, middle
+     - ``det_*``
+   * - west
+     - ``s_axil_*``, ``scan_*``
+
+The twelve SRAMs stand upright in two groups of six, group 0 at the west end
+and group 1 at the east end. Each group is three mirrored pairs {half 0,
+half 1} of word w, whose pins face a shared channel of at least 15 um, because
+rows under 14 um get no taps. A channel holds that word's write fan-out and its
+half select on read. The logic sits between the groups: ingress and the mask
+table under the north pins, the cursor, window and expand below them, the
+scatter and replay buffer in the centre, where both ends are equally far, and
+the detector port over the south pins. The register block sits at the west
+side of the logic.
+
+Over an SRAM only M6 runs along the strip, because M1 to M4 are obstructed, M5
+and M7 run vertically and M8 carries power. Every channel of a group lies
+beyond the group's innermost SRAM, so about 830 nets (three channels of 128
+write bits, 128 read bits after the half select and 21 control bits) cross it
+on M6. The rows above and below each group are kept free of logic as routing
+bands, and the AXI4-Lite and scan wires reach the logic through the bands of
+the west group.
+
+Power grid: M1 and M2 rails, M5 straps (vertical, across each SRAM to its M4
+supply pins), M6 (horizontal) and M7 (vertical) straps, and M8 and M9 straps
+that the top joins. M7 is needed because M6 and M8 both run horizontally and
+would only meet where they overlap. Signals route on M1 to M7.
+
+Sizes and margins
+-----------------
+
+Throughput
+~~~~~~~~~~
+
+At the 2x100GbE line rate a full section of 450 beats (115,200 bits) arrives
+every 576 ns, which is 637 cycles of ``clk_core``. Stall-free, the block takes
+512 records in 448 payload beats, so the workload figure, 1000 x records per
+cycle of the section's payload, is 1142 against a goal of 1140. The mask beats
+are not counted, but a stall anywhere in the section is, a wait for a free
+half included.
+
+A tile is read in 512 cycles plus 3 of latency and one of release turnaround,
+about 516 cycles against 450 to fill it. Sections offered back to back
+therefore wait for a free half, about 66 cycles each in steady state,
+whatever their masks. A sparse section is short, but its tile takes as long to
+read, so the parser must pace sections to the detector's read rate, not to
+their length.
+
+Latency
+~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path
+     - Budget
+     - Plan
+   * - a record's last beat accepted to its SRAM write
+     - 8 cycles
+     - skid buffer, window, rotator, expand and join, scatter, write bus
+       flop, SRAM write: 7
+   * - read request accepted to response
+     - 5 cycles
+     - request flop, address flop, SRAM read, select and zero fill into the
+       output flop: 3
+
+When PRBs 0 to 3 of a section have no active beam, record 0's mask (beat 1)
+arrives only one beat before its data. The prefix network therefore has at
+most two stages and the join queue passes an entry through in the cycle it is
+written, so the cursor's first beam reaches the join with its record.
+
+Bus timing
+~~~~~~~~~~
+
+The write and read buses run from the centre to the farthest channel, about
+230 um away at each end, in one cycle. At SS with 5% derate:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Read path
+     - ps
+   * - SRAM clock to output, with the 10% typical-view derate
+     - 240
+   * - repeated wire, about 230 um
+     - 125
+   * - half select and zero fill
+     - 40
+   * - output flop setup
+     - 15
+   * - setup uncertainty
+     - 30
+   * - total, of 904
+     - 450
+
+The write bus is shorter in time: about 60 ps from the scatter flop, 125 ps of
+wire and 55 ps of derated SRAM setup, under 300 ps.
+
+Hold and slew margins for B0
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The B0 ECO raises hold uncertainty from 5 to 10 ps and tightens the data slew
+limit from 120 to 90 ps, with at most 2,000 cells changed. Repaired hold
+endpoints sit just above the repair margin, so an A0 repaired to 5 ps would
+leave nearly every repaired endpoint failing B0. Scan designs in ASAP7 take
+about one hold buffer for each 3.6 flops, and the 888 SRAM inputs need 55 ps of
+hold, which together are about 2,000 endpoints. The A0 flow therefore repairs
+hold to a 10 ps margin at SS and FF in both modes and slew toward 90 ps, while
+the hold buffers stay under 8% of cell area.
+
+Outline
+~~~~~~~
+
+Utilization is taken on the routed layout as (standard cells, taps and SRAMs)
+over the core area, and must be 52%. The twelve SRAMs take 16,854 um2. Without
+them a 52% strip would be about 70 um tall and could not stand an 84 um SRAM.
+Taps, the clock trees and repair add about 15% to the synthesized area, so the
+first outline is (1.15 x synthesized cell area with scan flops + 16,854 um2) /
+0.52, with a core height of about 108 um. The first routed layout corrects it.
+
+Power
+~~~~~
+
+Each SRAM draws 5 mW at full access, 60 mW for the twelve, which is about
+86 mA at 0.7 V on top of the logic. The static drop limit is 3% per rail,
+21 mV at 0.7 V. This block is one level of the accelerator, and the top's own
+drop adds to it, so the 3% is the block's share and must not be used up by
+the top's grid.
+
+Verification
+------------
+
+The specification comes first, then a reference model in Python
+(``model/fhrx_ref.py``), which turns a section's beats into the half's 512
+records and the detector's reads. The self-checking testbench in ``tb/`` is
+written from the specification, not from the RTL. Two Murphi models in
+``model/`` check the tile ownership handshake and the scatter with its replay
+buffer.
