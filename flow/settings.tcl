@@ -1,0 +1,124 @@
+# Duduk-FHRX place-and-route settings, by stage
+
+set design fhrx
+set results_dir build/fhrx
+if {[info exists ::env(RESULTS_DIR)]} {
+    set results_dir $::env(RESULTS_DIR)
+}
+set reports_dir $results_dir/reports
+
+set threads 4
+if {[info exists ::env(THREADS)]} {
+    set threads $::env(THREADS)
+}
+
+# kit
+set flow_home /opt/orfs/flow
+if {[info exists ::env(FLOW_HOME)]} {
+    set flow_home $::env(FLOW_HOME)
+}
+set kit_dir $flow_home/platforms/asap7
+set lib_dir $kit_dir/lib/NLDM
+
+set tech_lef $kit_dir/lef/asap7_tech_1x_201209.lef
+set cell_lefs [list \
+    $kit_dir/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+    $kit_dir/lef/asap7sc7p5t_28_SL_1x_220121a.lef \
+    $kit_dir/lef/asap7sc7p5t_28_R_1x_220121a.lef]
+set sram_master fakeram_256x128
+set sram_lef $kit_dir/lef/$sram_master.lef
+set sram_lib $lib_dir/$sram_master.lib
+
+# Flops and the clock trees are LVT and SLVT is for late paths only. The RVT
+# library is read for the clock gate and the port driver that the RTL and the
+# constraints name, and is closed to new cells.
+set vt_tags {L SL R}
+proc corner_libs {corner} {
+    global lib_dir vt_tags sram_lib
+    set libs {}
+    foreach vt $vt_tags {
+        set tag [string map {L LVT SL SLVT R RVT} $vt]
+        foreach group {AO INVBUF OA SIMPLE} {
+            lappend libs {*}[glob $lib_dir/asap7sc7p5t_${group}_${tag}_${corner}_nldm_*.lib.gz]
+        }
+        lappend libs $lib_dir/asap7sc7p5t_SEQ_${tag}_${corner}_nldm_220123.lib
+    }
+    lappend libs $sram_lib
+    return $libs
+}
+set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* *_ASAP7_75t_R DFFHQx4_* SDF* ICG*}
+
+set sdc_file constraints/fhrx_func.sdc
+if {[info exists ::env(SDC_FILE)]} {
+    set sdc_file $::env(SDC_FILE)
+}
+
+# floorplan
+set site_name asap7sc7p5t
+set row_height 0.270
+
+# The core is fixed at 400 rows by the neighbours and only its length follows
+# the netlist: (growth x cell area with scan flops + SRAM area) / utilization.
+set core_rows 400
+set core_margin 2.16
+set target_utilization 0.52
+set growth_allowance 1.15
+set length_step 0.432
+
+# Set once the outline is frozen; empty sizes it from the netlist.
+set core_width {}
+
+# twelve SRAMs: half, group and word from names such as u_bank_h0_g1_w2
+set sram_name_pattern {_h(\d+)_g(\d+)_w(\d+)}
+set sram_count 12
+set sram_width 16.72
+set sram_height 84.0
+
+# Channel rows must stay over 14 um wide after the halo, or they get no taps.
+set channel_width 17.28
+set sram_halo 1.08
+
+# SRAM bottom edge above the core's: a multiple of 2.16 um puts the M4 pins
+# on track and leaves routing bands of 12.96 um below and 11.04 um above.
+set band_bottom 12.96
+
+# pins
+set pin_layers_horizontal {M4 M6}
+set pin_layers_vertical {M5 M7}
+set clock_pin_span 8.0
+set pin_corner_avoidance 1.08
+
+# taps
+set tap_master TAPCELL_ASAP7_75t_L
+set tap_distance 30
+
+# routing layers
+set signal_layers M1-M7
+set clock_layers M4-M7
+set route_layer_min M2
+set route_layer_max M7
+
+# power grid
+# Narrow M6 straps at a short pitch cost the SRAM crossings about as many
+# tracks as wide ones at twice the pitch, and halve the rail length to a strap.
+set power_net VDD
+set ground_net VSS
+set rail_width 0.018
+set m5_width 0.12
+set m5_pitch 5.4
+set m5_sram_pitch 5.4
+set m6_width 0.16
+set m6_pitch 5.4
+set m7_width 0.544
+set m7_pitch 10.8
+set m8_width 1.6
+set m8_pitch 13.5
+set m9_width 1.6
+set m9_pitch 13.5
+
+# place
+set place_density 0.55
+set pad_left 1
+set pad_right 1
+set slew_margin 20
+set cap_margin 10
