@@ -1,7 +1,9 @@
 # Tool commands, synthesis and the equivalence check, for the top Makefile
 
 THREADS ?= 4
-REPLAY_DEPTH ?= 4
+# Empty keeps the RTL's own REPLAY_DEPTH; set it only to try another depth.
+REPLAY_DEPTH ?=
+PARAMETERS = $(if $(REPLAY_DEPTH),REPLAY_DEPTH=$(REPLAY_DEPTH))
 RTL_FILES ?= $(sort $(wildcard rtl/*.sv))
 
 # tools
@@ -18,7 +20,7 @@ synth: $(SYNTH_DIR)/fhrx.v
 
 $(SYNTH_DIR)/fhrx.v: $(RTL_FILES) constraints/fhrx_func.sdc tools/synth.tcl
 	@mkdir -p $(SYNTH_DIR)
-	SYNTH_THREADS=$(THREADS) $(SYNTH) tools/synth.tcl $(SYNTH_DIR) REPLAY_DEPTH=$(REPLAY_DEPTH) $(RTL_FILES) \
+	SYNTH_THREADS=$(THREADS) $(SYNTH) tools/synth.tcl $(SYNTH_DIR) $(PARAMETERS) $(RTL_FILES) \
 		> $(SYNTH_DIR)/synth.log 2>&1 || { tail -20 $(SYNTH_DIR)/synth.log; exit 1; }
 	@grep -h "\[FLOW-040\]" $(SYNTH_DIR)/synth.log
 	@cat $(SYNTH_DIR)/vt.txt
@@ -31,7 +33,7 @@ EQUIV_WALL ?= 1800
 
 equiv: $(EQUIV_NETLIST) $(SYNTH_DIR)/fhrx.v
 	GATESYN="$(SYNTH)" EQCHECK="$(EQUIV)" $(PYTHON) tools/equiv.py --netlist $(EQUIV_NETLIST) --work build/equiv \
-		--stages $(SYNTH_DIR)/stages --param REPLAY_DEPTH=$(REPLAY_DEPTH) \
+		--stages $(SYNTH_DIR)/stages $(addprefix --param ,$(PARAMETERS)) \
 		--threads $(THREADS) --wall $(EQUIV_WALL) $(RTL_FILES)
 
 # The proof must fail on a netlist with one gate changed.
@@ -39,7 +41,7 @@ equiv-selftest: $(SYNTH_DIR)/fhrx.v
 	@mkdir -p build/equiv_bad
 	sed '0,/ AND2x2_ASAP7_75t_L /s// OR2x2_ASAP7_75t_L /' $< > build/equiv_bad/fhrx.v
 	@if GATESYN="$(SYNTH)" EQCHECK="$(EQUIV)" $(PYTHON) tools/equiv.py --netlist build/equiv_bad/fhrx.v \
-			--work build/equiv_bad/job --param REPLAY_DEPTH=$(REPLAY_DEPTH) --threads $(THREADS) \
+			--work build/equiv_bad/job $(addprefix --param ,$(PARAMETERS)) --threads $(THREADS) \
 			--wall $(EQUIV_WALL) $(RTL_FILES) > build/equiv_bad/equiv.log 2>&1; then \
 		tail -5 build/equiv_bad/equiv.log; echo "equivalence passed a changed netlist"; exit 1; fi
 	@grep -q "Verdict: NOT-EQUIVALENT" build/equiv_bad/job/eqcheck.log \
