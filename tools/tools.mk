@@ -49,3 +49,5 @@ equiv-selftest: $(SYNTH_DIR)/fhrx.v
 	@echo "equivalence fails a changed netlist"
 
 .PHONY: synth equiv equiv-selftest
+
+include tools/scan_sim.mk
