@@ -21,10 +21,10 @@ CONSTRAINTS := constraints/fhrx_func.sdc
 
 include tools/tools.mk
 
-.PHONY: all ci ci-flow floorplan place cts route final pictures model \
+.PHONY: all ci ci-flow floorplan place cts route final pictures model bench model-test \
 	check-floorplan check-floorplan-selftest early signoff clean FORCE
 
-all: final
+all: final gds scan-sim
 
 # Each stage keeps a stamp of its inputs' checksums, rewritten only when they
 # change, so that a build folder restored from a cache is not rebuilt for new
@@ -159,7 +159,20 @@ ci-flow: $(RESULTS)/3_place.odb check-floorplan
 early: $(RESULTS)/3_place.def
 	signoff run signoff/fhrx.toml --early $<
 
-ci: ci-flow equiv early check-floorplan-selftest
+# sign-off of the sources alone: lock, design, testbench and mutants
+bench:
+	signoff run signoff/fhrx.toml --only $(BENCH_CHECKS) --out $(BUILD)/signoff-bench
+
+BENCH_CHECKS ?= lock,design,bench,mutants
+
+# reference model's own tests
+model-test:
+	$(PYTHON) -m pytest -q model
+
+# The CI's steps, each a target of its own; .ci/run counts them.
+CI_STEPS := bench model-test ci-flow equiv equiv-selftest early check-floorplan-selftest
+
+ci: $(CI_STEPS)
 
 # protocol models
 model:

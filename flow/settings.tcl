@@ -62,7 +62,9 @@ set row_height 0.270
 set core_rows 400
 set core_margin 2.16
 set target_utilization 0.52
-set growth_allowance 1.15
+# The first routed layout grew the synthesized cell area with scan flops by
+# 1.26 (6,054 to 7,653 um2 with taps), against the 1.15 first assumed.
+set growth_allowance 1.26
 set length_step 0.432
 
 # Set once the outline is frozen; empty sizes it from the netlist.
