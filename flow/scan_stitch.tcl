@@ -2,7 +2,6 @@
 
 set db [ord::get_db]
 set block [ord::get_db_block]
-set dbu [$block getDbUnitsPerMicron]
 set chain_count 16
 if {![info exists ::scan_chain_file]} {
     set ::scan_chain_file [file join $::results_dir scan_chains.txt]
@@ -42,11 +41,14 @@ proc centre {box} {
     list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
 }
 
+# A new cell starts inside the core, 2 um clear of its far edges, and is
+# legalized with the rest.
 proc inside_core {point} {
     set core [[ord::get_db_block] getCoreArea]
+    set margin [expr {2 * [[ord::get_db_block] getDbUnitsPerMicron]}]
     lassign $point x y
-    set x [expr {max([$core xMin], min($x, [$core xMax] - 2000))}]
-    set y [expr {max([$core yMin], min($y, [$core yMax] - 2000))}]
+    set x [expr {max([$core xMin], min($x, [$core xMax] - $margin))}]
+    set y [expr {max([$core yMin], min($y, [$core yMax] - $margin))}]
     list $x $y
 }
 
