@@ -20,6 +20,7 @@ SETTINGS := flow/settings.tcl flow/load.tcl
 CONSTRAINTS := constraints/fhrx_func.sdc
 
 include tools/tools.mk
+include checks/checks.mk
 
 .PHONY: all ci ci-flow floorplan place cts route final pictures model bench model-test \
 	check-floorplan check-floorplan-selftest early signoff clean FORCE
@@ -178,8 +179,11 @@ ci: $(CI_STEPS)
 model:
 	bash model/run.sh
 
+# The whole sign-off: the flow to GDS, the sign-off command, then the
+# project's own checks of the targets that the command does not measure.
 signoff: all
 	signoff run signoff/fhrx.toml
+	$(MAKE) own-checks
 
 clean:
 	rm -rf $(RESULTS)

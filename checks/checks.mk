@@ -1,0 +1,94 @@
+# The project's own checks of targets that the sign-off command does not measure.
+# They read the routed layout as it stands in $(RESULTS) and build nothing.
+
+FLOW_HOME ?= /opt/orfs/flow
+OPENROAD ?= openroad
+# -B keeps compiled files of the layout reader out of checks/
+CHECK_PYTHON = $(PYTHON) -B
+CHECKS_DIR ?= $(RESULTS)/checks
+CHECK_DEF ?= $(RESULTS)/6_final.def
+CHECK_SPEF ?= $(RESULTS)/6_final.spef
+CLOCK_CORNERS = SS FF TT
+BAD_LAYOUT = tests/cases/layout_bad.def
+BAD_CLOCKS = tests/cases/clock_trees_bad.tsv
+
+OWN_CHECKS = utilization hold-buffers vt-mix clock-trees xcheck
+
+# $(call expect_fail,COMMAND,NAME,LOG): the check must fail on its bad input
+# with its own FAIL line, not with a crash or a missing file.
+define expect_fail
+	@mkdir -p $(CHECKS_DIR)/selftest
+	@if $(1) > $(CHECKS_DIR)/selftest/$(3) 2>&1; then \
+		cat $(CHECKS_DIR)/selftest/$(3); echo "$(2) passed a bad input"; exit 1; fi
+	@grep -q "^FAIL $(2): [0-9]" $(CHECKS_DIR)/selftest/$(3) \
+		|| { cat $(CHECKS_DIR)/selftest/$(3); echo "$(2) did not fail on its figure"; exit 1; }
+	@echo "$(2) fails the bad input: $$(grep "^FAIL $(2):" $(CHECKS_DIR)/selftest/$(3))"
+endef
+
+# layout figures
+utilization:
+	$(CHECK_PYTHON) checks/utilization.py $(CHECK_DEF)
+
+utilization-selftest:
+	$(call expect_fail,$(CHECK_PYTHON) checks/utilization.py $(BAD_LAYOUT),utilization,utilization.log)
+
+hold-buffers:
+	$(CHECK_PYTHON) checks/hold_buffers.py $(CHECK_DEF)
+
+hold-buffers-selftest:
+	$(call expect_fail,$(CHECK_PYTHON) checks/hold_buffers.py $(BAD_LAYOUT),hold_buffer_share,hold_buffers.log)
+
+vt-mix:
+	$(CHECK_PYTHON) checks/vt_mix.py $(CHECK_DEF)
+
+vt-mix-selftest:
+	$(call expect_fail,$(CHECK_PYTHON) checks/vt_mix.py $(BAD_LAYOUT),slvt_share,vt_mix.log)
+
+# clock trees
+# One timing run per corner, side by side on one thread each. Old
+# tables go first, so that a run that fails leaves none to be judged.
+CLOCK_TABLES = $(foreach corner,$(CLOCK_CORNERS),--table $(corner)=$(CHECKS_DIR)/clock_$(corner).tsv)
+
+clock-trees:
+	@mkdir -p $(CHECKS_DIR)
+	@rm -f $(CHECKS_DIR)/clock_*.tsv
+	@for file in $(CHECK_DEF) $(CHECK_SPEF); do \
+		[ -f $$file ] || { echo "FAIL clock_trees: cannot run: no $$file"; exit 1; }; done
+	@pids=""; \
+	for corner in $(CLOCK_CORNERS); do \
+		CLOCK_CORNER=$$corner CLOCK_DEF=$(CHECK_DEF) CLOCK_SPEF=$(CHECK_SPEF) \
+		CLOCK_TABLE=$(CHECKS_DIR)/clock_$$corner.tsv \
+			$(OPENROAD) -threads 1 -no_splash -exit checks/clock_trees.tcl \
+			> $(CHECKS_DIR)/clock_$$corner.log 2>&1 & pids="$$pids $$!"; \
+	done; \
+	failed=0; \
+	for pid in $$pids; do wait $$pid || failed=1; done; \
+	if [ $$failed -ne 0 ]; then \
+		for corner in $(CLOCK_CORNERS); do grep -v "STA-1212" $(CHECKS_DIR)/clock_$$corner.log | tail -3; done; \
+		echo "FAIL clock_trees: cannot run: a timing run failed"; exit 1; fi
+	$(CHECK_PYTHON) checks/clock_trees.py $(CLOCK_TABLES)
+
+clock-trees-selftest:
+	$(call expect_fail,$(CHECK_PYTHON) checks/clock_trees.py --table SS=$(BAD_CLOCKS) --table FF=$(BAD_CLOCKS) \
+		--table TT=$(BAD_CLOCKS),clock_insertion_gap,clock_trees.log)
+	@grep -q "^FAIL clock_slew: [0-9]" $(CHECKS_DIR)/selftest/clock_trees.log \
+		|| { cat $(CHECKS_DIR)/selftest/clock_trees.log; echo "clock_slew did not fail on its figure"; exit 1; }
+	@echo "clock_slew fails the bad input: $$(grep "^FAIL clock_slew:" $(CHECKS_DIR)/selftest/clock_trees.log)"
+
+# four-state reset simulation
+include tools/xcheck.mk
+
+# Every check runs, and the target fails if any did.
+own-checks:
+	@failed=""; \
+	for check in $(OWN_CHECKS); do $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $$check || failed="$$failed $$check"; done; \
+	if [ -n "$$failed" ]; then echo "own checks failed:$$failed"; exit 1; fi; \
+	echo "own checks passed: $(OWN_CHECKS)"
+
+own-checks-selftest:
+	@failed=""; \
+	for check in $(OWN_CHECKS); do $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $$check-selftest || failed="$$failed $$check"; done; \
+	if [ -n "$$failed" ]; then echo "self-tests failed:$$failed"; exit 1; fi; \
+	echo "every own check fails its bad input: $(OWN_CHECKS)"
+
+.PHONY: $(OWN_CHECKS) $(addsuffix -selftest,$(OWN_CHECKS)) own-checks own-checks-selftest
