@@ -1,0 +1,45 @@
+# Duduk-FHRX sign-off, level fhrx
+include = "signoff/fhrx.limits.toml"
+design = "design.json"
+patience = 3
+
+# clk_cfg is clk_core divided by two outside the block, edge-aligned
+related_clocks = [["clk_core", "clk_cfg"]]
+
+[files]
+synth = "build/synth/fhrx.v"
+def = "build/fhrx/6_final.def"
+gds = "build/fhrx/6_final.gds"
+
+# modes
+[[mode]]
+name = "func"
+sdc = ["constraints/fhrx_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/fhrx_shift.sdc"]
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["tb/fakeram_256x128.sv"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan chains are stitched after placement; the RTL ties scan_out low and leaves scan_in unread"
+
+[power]
+workload = "test=workload"
+
+# structure
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches where a scan chain passes from clk_core to clk_cfg registers or back"
+
+[[allow]]
+what = "unread_input"
+names = ["s_axil_awaddr[0]", "s_axil_awaddr[1]", "s_axil_araddr[0]", "s_axil_araddr[1]", "s_axil_wdata", "s_axil_wstrb"]
+reason = "registers are word addressed and every writable register is a counter that any write clears, so the low address bits, the write data and the strobes are ignored by specification"
