@@ -250,12 +250,13 @@ file delete $reports_dir/4_cts_clocks.txt
 report_trees "after the tree"
 
 # slew and setup
-# Data slew is repaired to 90 ps, a quarter inside the 120 ps limit, to
-# leave room for the tighter limit of a later stepping. The ports under case
-# analysis are repaired too, so that scan_en keeps its buffer tree.
-repair_design -slew_margin 25 -cap_margin $cap_margin -case_ports
+with_scan_enable_switching {
+    repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+}
 repair_timing -setup -setup_margin 0
-repair_design -slew_margin 25 -cap_margin $cap_margin -case_ports
+with_scan_enable_switching {
+    repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+}
 
 # hold
 # Repairing to 10 ps keeps endpoints clear of a later 10 ps hold uncertainty.

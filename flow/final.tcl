@@ -20,6 +20,12 @@ read_spef $results_dir/6_final.spef
 
 # reports
 report_scenes $reports_dir/6_final_timing.txt
+with_scan_enable_switching {
+    with_output_to_variable slew_text {report_check_types -max_slew -digits 1}
+}
+set slew_report [open $reports_dir/6_final_slew.txt w]
+puts $slew_report $slew_text
+close $slew_report
 set clocks [open $reports_dir/6_final_clocks.txt w]
 foreach scene $scenes {
     foreach clock {clk_core clk_cfg} {

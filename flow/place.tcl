@@ -6,10 +6,30 @@ source flow/load.tcl
 read_db $results_dir/3_1_global_place.odb
 load_timing
 set_routing_layers -signal $route_layer_min-$route_layer_max -clock $clock_layers
+set block [ord::get_db_block]
+
+# port buffers
+# Every port that switches gets a buffer of its own next to its pin, which
+# repairs keep. The scan chain ends have theirs from the stitch already, and
+# clocks and scan_en are left out. The buffers start as LVT, and repair sizes
+# them later.
+set stitched_nets {}
+foreach net [$block getNets] {
+    if {[regexp {^scan_(in|out)\[\d+\]$} [$net getName]]} {
+        $net setDoNotTouch 1
+        lappend stitched_nets $net
+    }
+}
+buffer_ports -buffer_cell BUFx2_ASAP7_75t_L
+foreach net $stitched_nets {
+    $net setDoNotTouch 0
+}
 
 # repair
 estimate_parasitics -placement
-repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+with_scan_enable_switching {
+    repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+}
 
 # legalise
 set_placement_padding -global -left $pad_left -right $pad_right
@@ -35,7 +55,6 @@ foreach clock {clk_core clk_cfg} {
 puts $summary [format "setup tns          %8.1f ps" [sta::time_sta_ui [sta::total_negative_slack_cmd max]]]
 
 # utilization as sign-off counts it: cells, taps and SRAMs over the core
-set block [ord::get_db_block]
 set core [$block getCoreArea]
 set core_area [expr {[ord::dbu_to_microns [$core dx]] * [ord::dbu_to_microns [$core dy]]}]
 set cell_area 0.0

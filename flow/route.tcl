@@ -26,7 +26,9 @@ report_scenes $reports_dir/5_1_global_route_before_repair.txt
 
 # repair on global routes
 global_route -start_incremental
-repair_design -slew_margin 25 -cap_margin $cap_margin -case_ports
+with_scan_enable_switching {
+    repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+}
 repair_timing -setup -setup_margin 0
 unset_dont_use {HB*_ASAP7_75t_L}
 repair_timing -hold -hold_margin 10
@@ -60,9 +62,11 @@ detailed_route -output_drc $reports_dir/5_2_route_drc.rpt -verbose 1
 # Hold is held to its 10 ps margin on extracted wires too, with the delay
 # cells open as at the clock tree, and each round of repair is routed again.
 unset_dont_use {HB*_ASAP7_75t_L}
-repair_routed_timing -hold_margin 10 \
-    -extract_args [list -ext_model_file $kit_dir/rcx_patterns.rules] \
-    -design_args [list -slew_margin 25 -cap_margin $cap_margin -case_ports]
+with_scan_enable_switching {
+    repair_routed_timing -hold_margin 10 \
+        -extract_args [list -ext_model_file $kit_dir/rcx_patterns.rules] \
+        -design_args [list -slew_margin $slew_margin -cap_margin $cap_margin]
+}
 set_dont_use {HB*_ASAP7_75t_L}
 
 # fill

@@ -75,6 +75,40 @@ proc output_net {inst pin} {
     return $net
 }
 
+# Removes a net that nothing reads, with every cell that drives only dead
+# nets, back to the tie cells.
+proc remove_dead_net {net} {
+    if {[llength [$net getBTerms]] > 0} {
+        return
+    }
+    set drivers {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            lappend drivers [$iterm getInst]
+        } else {
+            return
+        }
+    }
+    odb::dbNet_destroy $net
+    foreach inst $drivers {
+        set inputs {}
+        set live 0
+        foreach iterm [$inst getITerms] {
+            if {[$iterm getNet] eq "NULL"} continue
+            if {[$iterm isOutputSignal]} {
+                set live 1
+            } elseif {[$iterm isInputSignal]} {
+                lappend inputs [$iterm getNet]
+            }
+        }
+        if {$live} continue
+        odb::dbInst_destroy $inst
+        foreach input [lsort -unique $inputs] {
+            remove_dead_net $input
+        }
+    }
+}
+
 # scan flops and their clocks
 set flops {}
 set root_of_net [dict create]
@@ -168,7 +202,7 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
 
     set in_net [$in_port getNet]
     if {$in_net eq "NULL"} {
-        set in_net [odb::dbNet_create $block "scan_in_$chain"]
+        set in_net [odb::dbNet_create $block "scan_in\[$chain\]"]
         $in_port connect $in_net
     }
     set buffer [add_cell $buffer_master "scan_in_buffer_$chain" [centre [$in_port getBBox]]]
@@ -199,23 +233,16 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
         lappend lines "flop $clock [netlist_name $inst]"
     }
 
-    # The tie cell that held scan_out low in the netlist goes.
+    # The netlist holds scan_out low through a buffer from a tie cell. Both
+    # go with their nets, so that the port's net keeps its own name.
     set tied_net [$out_port getNet]
     $out_port disconnect
     if {$tied_net ne "NULL"} {
-        foreach iterm [$tied_net getITerms] {
-            set tie [$iterm getInst]
-            if {[string match TIE* [[$tie getMaster] getName]] && [llength [$tied_net getITerms]] == 1} {
-                odb::dbInst_destroy $tie
-            }
-        }
-        if {[llength [$tied_net getITerms]] == 0 && [llength [$tied_net getBTerms]] == 0} {
-            odb::dbNet_destroy $tied_net
-        }
+        remove_dead_net $tied_net
     }
     set out_net [odb::dbNet_create $block "scan_out\[$chain\]"]
     if {$out_net eq "NULL"} {
-        set out_net [odb::dbNet_create $block "scan_out_$chain"]
+        error "scan stitch: net scan_out\[$chain\] is still driven from the netlist"
     }
     $out_port connect $out_net
     set buffer [add_cell $buffer_master "scan_out_buffer_$chain" [centre [$out_port getBBox]]]

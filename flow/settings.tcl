@@ -122,5 +122,38 @@ set m9_pitch 13.5
 set place_density 0.55
 set pad_left 1
 set pad_right 1
-set slew_margin 20
+
+# repair
+# Data slew is repaired to 90 ps, a quarter inside the 120 ps limit, so that
+# a later stepping with a 90 ps limit needs few changes.
+set slew_margin 25
 set cap_margin 10
+
+# scan_en under repair
+# The place-and-route tool's timer gives a net under case analysis no driver
+# slew, so its repair leaves the scan enable tree slower than the sign-off
+# timer reads it. Slew repair therefore runs with scan_en switching in one
+# mode and its paths false there. That mode is shift where both modes are
+# loaded, because lifting it in func would time the scan paths at the
+# functional period.
+proc with_scan_enable_switching {script} {
+    set modes [info exists ::mode_sdc]
+    set value 0
+    if {$modes} {
+        set_mode shift
+        set value 1
+    }
+    set port [get_ports scan_en]
+    unset_case_analysis $port
+    set_false_path -from $port
+    catch {uplevel 1 $script} result options
+    if {$modes} {
+        set_mode shift
+    }
+    unset_path_exceptions -from $port
+    set_case_analysis $value $port
+    if {$modes} {
+        set_mode func
+    }
+    return -options $options $result
+}
