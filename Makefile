@@ -164,7 +164,7 @@ early: $(RESULTS)/3_place.def
 bench:
 	signoff run signoff/fhrx.toml --only $(BENCH_CHECKS) --out $(BUILD)/signoff-bench
 
-BENCH_CHECKS ?= lock,design,bench,mutants
+BENCH_CHECKS ?= lock,design,bench,coverage,mutants
 
 # reference model's own tests
 model-test:

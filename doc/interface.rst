@@ -107,7 +107,8 @@ Record k occupies payload bits ``224k+223 : 224k``, where payload bit i is bit
 ``i mod 256`` of beat ``2 + i div 256``. With N active beams the payload takes
 ``P = ceil(7N/8)`` beats, so the section is ``2 + P`` beats long and
 ``s_axis_tlast`` is set on beat ``1 + P`` alone. Bits after the last record are
-padding and are ignored. A section with no active beam is two beats long.
+padding and are ignored. A section with no active beam is two beats long, and gives a tile that reads
+zeros everywhere.
 
 Within a record, bits ``3:0`` are the block exponent e (0 to 15). RE r (0 to
 11) has its I mantissa in bits ``18r+12 : 18r+4`` and its Q mantissa in bits
@@ -327,10 +328,10 @@ output is a register.
    * - 0x004
      - ``GEOMETRY``
      - RO
-     - 0x2004_0840
+     - 0x2005_0840
      - ``[7:0]`` beams per PRB (64), ``[15:8]`` PRBs per tile (8),
        ``[19:16]`` replay buffer depth, ``[31:20]`` records per tile (512);
-       the reset value is for a depth of 4
+       the reset value is for the delivered depth of 5
    * - 0x008
      - ``STATUS``
      - RO
@@ -341,7 +342,8 @@ output is a register.
      - ``SAT_COUNT``
      - RW
      - 0
-     - Saturated records
+     - Saturated records, counted as they are expanded, at most 5 cycles
+       after the record's last beat is accepted
    * - 0x014
      - ``STALL_COUNT``
      - RW

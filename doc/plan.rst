@@ -344,6 +344,19 @@ Taps, the clock trees and repair add about 15% to the synthesized area, so the
 first outline is (1.15 x synthesized cell area with scan flops + 16,854 um2) /
 0.52, with a core height of about 108 um. The first routed layout corrects it.
 
+The first routed layout (run ``route-1``) grew the synthesized cell area with
+scan flops from 6,054 um2 to 7,653 um2 with taps, a factor of 1.26, and
+measured 53.5% on a 424.22 um core. With a growth allowance of 1.26 the core
+is 436.32 x 108 um (die 440.64 x 112.32 um), and the routed layout measures
+52.16%, with 7,571 um2 of standard cells, 150 um2 of taps and 16,854 um2 of
+SRAMs. The outline is frozen at that length.
+
+The project's own checks count as follows. Utilization is every placed
+component but fill and decap cells, over the core. The hold-buffer share is
+the area of the cells that hold repair inserted (named ``hold`` and a number,
+or delay cells of the HB family), over the standard-cell area without fill,
+decap and taps. The SLVT share counts cells, not area, over the same set.
+
 Power
 ~~~~~
 
@@ -362,3 +375,11 @@ records and the detector's reads. The self-checking testbench in ``tb/`` is
 written from the specification, not from the RTL. Two Murphi models in
 ``model/`` check the tile ownership handshake and the scatter with its replay
 buffer.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit 09eb94c, the first whole RTL, which passed every
+run of the testbench and was taken through layout and sign-off. Every later
+change to ``rtl/`` needs a reason from a report, a review or a failing test,
+and is listed in the README.
