@@ -9,8 +9,10 @@ in ``interface.rst``.
 Views
 -----
 
-``make views`` writes the hand-off views of the routed block under
-``build/fhrx/views/``.
+The hand-off views of the routed block are the ones below. The flow
+already writes the GDS, the netlist and the parasitics of its own final
+stage; the abstract, the timing views and the hand-off copies of the
+constraints are not built yet.
 
 .. list-table::
    :header-rows: 1

@@ -1,0 +1,89 @@
+Runs
+====
+
+Each row is one run of the flow or of the sign-off on the whole design. WNS,
+TNS and hold are at SS for setup and the worst corner for hold, in ps; the
+placed rows use estimated wires and ideal clocks, the routed rows the flow's
+own extraction, and the sign-off rows the sign-off's. Area is the standard
+cell area without SRAMs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Stage reached
+     - WNS
+     - TNS
+     - Hold
+     - Overflow
+     - DRC
+     - Area (um2)
+     - Utilization
+     - Record
+   * - synth-1
+     - 09eb94c
+     - synthesis, depths 2 to 5
+     - +90 (estimate)
+     - 0
+     -
+     -
+     -
+     - 4,689 to 5,377
+     -
+     - ``synthesis_depth.rst``
+   * - place-1
+     - before c4ca7f7
+     - placement, depth 4
+     - -43.4
+     - -295
+     -
+     -
+     -
+     -
+     - 51.7%
+     - ``placement.rst``
+   * - place-2
+     - c4ca7f7
+     - placement
+     - -12.7
+     - -98
+     -
+     -
+     -
+     - 6,586
+     - 51.5%
+     - ``placement.rst``
+   * - route-1
+     - 3d19ba9 with the first outline
+     - GDS
+     - +51.5
+     - 0
+     - +35.7
+     - 0
+     - 0
+     - 7,503
+     - 53.5%
+     - ``route_outline.rst``
+   * - route-2
+     - 3d19ba9
+     - GDS
+     - +40.6
+     - 0
+     - +13.7
+     - 0
+     - 0
+     - 7,571
+     - 52.2%
+     - ``route_outline.rst``
+   * - signoff-1
+     - 3d19ba9
+     - whole sign-off on route-2
+     - +46.8
+     - 0
+     - +13.2
+     - 0
+     - 0
+     - 7,571
+     - 52.16%
+     - ``signoff_1.rst``

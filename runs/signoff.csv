@@ -1,0 +1,15 @@
+name,figure,value
+fhrx,bench_records_per_kcycle,1142
+fhrx,bench_tile_wait_cycles,76
+fhrx,cell_area_um2,7634.58
+fhrx,core_area_um2,47122.6
+fhrx,die_area_um2,49492.7
+fhrx,excepted_endpoints,0
+fhrx,exceptions,2
+fhrx,hold_slack_ns,0.013325
+fhrx,period_ns,0.904
+fhrx,power_mw,117.936
+fhrx,setup_slack_ns,0.028457
+fhrx,synth_cells,34469
+fhrx,timed_endpoints,39932
+fhrx,wire_length_um,688328
