@@ -149,7 +149,13 @@ only when the block cannot take more data: the input buffer is full, because
 the first beat of a section waits until a tile half is free, because the
 pipeline stalls on bank conflicts, or for a few cycles after a malformed
 section while its records drain. With every beam active and a free half the
-block takes one beat per cycle without a gap. A sender must keep
+block takes one beat per cycle without a gap.
+
+The input buffer holds two beats. A section whose first beat waits for a half
+takes that half at the edge after it becomes free. So after a release sampled
+at edge n, with the other half busy, the waiting section binds at edge n+4,
+``s_axis_tready`` is high again from edge n+4, and the beat after the two
+buffered ones is accepted at edge n+5. A sender must keep
 ``tvalid``, ``tdata``, ``tlast`` and ``tuser`` stable while ``tready`` is low,
 as AXI4-Stream requires.
 

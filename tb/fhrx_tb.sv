@@ -8,7 +8,7 @@ module fhrx_tb;
 
     import fhrx_tb_pkg::*;
 
-    localparam int BEAT_SLOTS = 16384;
+    localparam int BEAT_SLOTS = 65536;
     localparam int SECTION_SLOTS = 512;
     localparam int TILE_SLOTS = 16;
     localparam int RESPONSE_SLOTS = 16;
@@ -22,6 +22,7 @@ module fhrx_tb;
     localparam int READ_REVERSE = 1;
     localparam int READ_RANDOM = 2;
     localparam int READ_SAMPLE = 3;
+    localparam int READ_ACTIVE = 4;
 
     // record exponents
     localparam int EXPONENT_ANY = 0;
@@ -289,6 +290,7 @@ module fhrx_tb;
 
     // expected tiles in arrival order
     logic [383:0] expected_record [TILE_SLOTS][RECORDS];
+    bit expected_active [TILE_SLOTS][RECORDS];
     logic [25:0] expected_tag [TILE_SLOTS];
     int expected_last_cycle [TILE_SLOTS];
     bit expected_bounded [TILE_SLOTS];
@@ -562,6 +564,28 @@ module fhrx_tb;
         end
     endfunction
 
+    // A step of two keeps the bank group of the beam before and a step of one changes it, so same_percent sets
+    // the length of the runs in one group.
+    function automatic void run_masks(output masks_t masks, input int same_percent, input int skip_percent);
+        int beam;
+        int step;
+        for (int prb = 0; prb < PRBS; prb++) begin
+            masks[prb] = '0;
+            beam = rng.below(2);
+            while (beam < BEAMS) begin
+                masks[prb][beam] = 1'b1;
+                step = 1;
+                if (rng.chance(same_percent)) begin
+                    step = 2;
+                end
+                if (rng.chance(skip_percent)) begin
+                    step += 2 * (1 + rng.below(3));
+                end
+                beam += step;
+            end
+        end
+    endfunction
+
     function automatic void empty_masks(output masks_t masks);
         for (int prb = 0; prb < PRBS; prb++) begin
             masks[prb] = '0;
@@ -631,12 +655,14 @@ module fhrx_tb;
                 index = prb * BEAMS + beam;
                 if (parse_masks[prb][beam]) begin
                     expected_record[slot][index] = expand_record(parsed_record(k), saturated);
+                    expected_active[slot][index] = 1'b1;
                     if (saturated) begin
                         expected_saturated[slot]++;
                     end
                     k++;
                 end else begin
                     expected_record[slot][index] = '0;
+                    expected_active[slot][index] = 1'b0;
                 end
             end
         end
@@ -776,6 +802,20 @@ module fhrx_tb;
                     plan[swap_index] = held;
                 end
                 for (int repeat_index = 0; repeat_index < detector_repeats; repeat_index++) begin
+                    plan[length++] = core_rng.below(RECORDS);
+                end
+            end
+            // every active record and the beam above it, then a random sample
+            READ_ACTIVE: begin
+                for (int index = 0; index < RECORDS; index++) begin
+                    if (expected_active[holding_slot][index]) begin
+                        plan[length++] = index;
+                        if (index % BEAMS != BEAMS - 1 && !expected_active[holding_slot][index + 1]) begin
+                            plan[length++] = index + 1;
+                        end
+                    end
+                end
+                for (int index = 0; index < detector_sample_count; index++) begin
                     plan[length++] = core_rng.below(RECORDS);
                 end
             end
@@ -1677,6 +1717,26 @@ module fhrx_tb;
         if (value != 5) begin
             fail($sformatf("SECTION_COUNT reads %0d, 5 well-formed sections were sent", value));
         end
+
+        // Sections in one bank group stall the front end on a full replay buffer. Each is cut or made long at a
+        // different beat, and a good section follows at once.
+        detector_mode = READ_ACTIVE;
+        detector_sample_count = 16;
+        for (int cut = 0; cut < 14; cut++) begin
+            group_masks(masks, cut % 2, 100);
+            if (cut < 12) begin
+                push_section(masks, EXPONENT_ANY, 0, 0, 8 + 3 * cut, 0);
+            end else begin
+                push_section(masks, EXPONENT_ANY, 0, 0, -1, cut - 11);
+            end
+            random_masks(masks, 10 + 5 * cut);
+            push_section(masks, EXPONENT_ANY, 0, 0, -1, 0);
+        end
+        wait_idle();
+        check_all_counters();
+        if (malformed_seen != 20) begin
+            fail($sformatf("the bench saw %0d malformed sections, 20 were sent", malformed_seen));
+        end
     endtask
 
     task automatic test_reset_core();
@@ -1753,6 +1813,49 @@ module fhrx_tb;
             fail($sformatf("first beat after a one-cycle core reset accepted at %0d, the reset ended at %0d",
                            beat_accepted[first_beat], release_edge));
         end
+        wait_idle();
+        check_all_counters();
+
+        // A one-cycle core reset sampled 1 to 12 edges after the last beat of an empty section. The bench drops
+        // the section at the reset, so a tile presented after it fails.
+        detector_mode = READ_SAMPLE;
+        detector_sample_count = 4;
+        for (int delay = 1; delay <= 12; delay++) begin
+            empty_masks(masks);
+            first_beat = beats_pushed;
+            push_section(masks, EXPONENT_ANY, 0, 0, -1, 0);
+            `WAIT_FOR(beat_accepted[first_beat + 1] >= 0);
+            wait_cycles(delay - 1);
+            rst_core_n = 1'b0;
+            @(negedge clk_core);
+            rst_core_n = 1'b1;
+            if (beat_accepted[first_beat + 1] + delay != cycle) begin
+                fail($sformatf("core reset sampled at %0d, %0d edges after the last beat at %0d", cycle, delay,
+                               beat_accepted[first_beat + 1]));
+            end
+            wait_cycles(24);
+        end
+
+        // A one-cycle core reset at the edge that accepts a request, and at each of the three after it. No
+        // response may follow.
+        detector_mode = READ_SWEEP;
+        for (int delay = 0; delay < 4; delay++) begin
+            random_masks(masks, 30);
+            push_section(masks, EXPONENT_ANY, 0, 0, -1, 0);
+            `WAIT_FOR(detector_holding && plan_position > 8 && det_req_valid === 1'b1 && det_req_ready === 1'b1);
+            accept_cycle = cycle + 1;
+            wait_cycles(delay);
+            rst_core_n = 1'b0;
+            @(negedge clk_core);
+            rst_core_n = 1'b1;
+            if (accept_cycle + delay != cycle) begin
+                fail($sformatf("core reset sampled at %0d, %0d edges after the request at %0d", cycle, delay,
+                               accept_cycle));
+            end
+            wait_cycles(16);
+        end
+        random_masks(masks, 30);
+        push_section(masks, EXPONENT_ANY, 0, 0, -1, 0);
         wait_idle();
         check_all_counters();
     endtask
@@ -1948,6 +2051,7 @@ module fhrx_tb;
 
     task automatic test_release();
         masks_t masks;
+        int first_beat;
 
         // requests and a release with no tile
         detector_idle_requests = 1'b1;
@@ -2000,10 +2104,74 @@ module fhrx_tb;
         if (tiles_presented != 5) begin
             fail($sformatf("%0d tiles presented, 5 expected", tiles_presented));
         end
+
+        // For each half in turn, a section waits in the input buffer while one half is held and the other is
+        // ready. The released half is free at edge n+3, the section takes it at edge n+4 and its third beat is
+        // accepted at edge n+5.
+        for (int round = 0; round < 2; round++) begin
+            detector_mode = READ_SAMPLE;
+            detector_sample_count = 16;
+            detector_final_index[0] = -1;
+            detector_final_index[1] = -1;
+            detector_last_percent = 0;
+            detector_idle_requests = 1'b0;
+            detector_hold = 1'b1;
+            for (int section = 0; section < 3; section++) begin
+                random_masks(masks, 20);
+                first_beat = beats_pushed;
+                push_section(masks, EXPONENT_ANY, 0, 0, -1, 0);
+            end
+            `WAIT_FOR(detector_holding && plan_position == plan_length && beats_sent == first_beat + 2 && beat_driven
+                      && cycle - beat_offered[first_beat + 2] > 8);
+            wait_settled();
+            check_status(HALF_HELD, HALF_READY);
+            release_request = 1'b1;
+            `WAIT_FOR(beat_accepted[first_beat + 2] >= 0);
+            if (beat_accepted[first_beat + 2] != last_release_cycle + 5) begin
+                fail($sformatf("third beat of the waiting section accepted at %0d, the release was sampled at %0d",
+                               beat_accepted[first_beat + 2], last_release_cycle));
+            end
+            `WAIT_FOR(detector_holding && plan_position == plan_length);
+            release_request = 1'b1;
+            `WAIT_FOR(!release_request);
+            detector_hold = 1'b0;
+            wait_idle();
+        end
+
+        // Sections C, D and E of one beam each arrive while a tile is held. Every tile is read whole, so a stale
+        // record or a missing zero fill shows.
+        detector_mode = READ_SWEEP;
+        detector_hold = 1'b1;
+        random_masks(masks, 60);
+        push_section(masks, EXPONENT_ANY, 0, 0, -1, 0);
+        `WAIT_FOR(detector_holding);
+        for (int section = 0; section < 3; section++) begin
+            empty_masks(masks);
+            masks[rng.below(PRBS)][rng.below(BEAMS)] = 1'b1;
+            if (section == 1) begin
+                first_beat = beats_pushed;
+            end
+            push_section(masks, EXPONENT_ANY, 0, 0, -1, 0);
+        end
+        for (int tile = 0; tile < 4; tile++) begin
+            `WAIT_FOR(detector_holding && plan_position == plan_length && response_head == response_tail);
+            if (tile == 0) begin
+                `WAIT_FOR(beats_sent == first_beat + 2 && beat_driven && cycle - beat_offered[first_beat + 2] > 8);
+                wait_settled();
+                check_status(HALF_HELD, HALF_READY);
+            end
+            release_request = 1'b1;
+            `WAIT_FOR(!release_request);
+        end
+        detector_hold = 1'b0;
+        wait_idle();
+        check_all_counters();
     endtask
 
     task automatic test_conflict();
         masks_t masks;
+        int kind;
+        int group_choice;
         logic [31:0] value;
         int first_section;
         detector_mode = READ_REVERSE;
@@ -2025,10 +2193,63 @@ module fhrx_tb;
             fail("s_axis_tready never fell for a section with every record in one bank group");
         end
         $display("STALL_COUNT %0d, first section waited %0d cycles", value, section_stall(first_section));
+
+        // runs of one group of every length, so the replay buffer fills partly and its groups interleave
+        detector_mode = READ_RANDOM;
+        for (int section = 0; section < 10; section++) begin
+            run_masks(masks, 40 + 6 * section, section % 2 == 0 ? 0 : 25);
+            push_section(masks, EXPONENT_ANY, 0, section % 3 == 2 ? 10 : 0, -1, 0);
+        end
+        wait_idle();
+        check_all_counters();
+
+        // Leading PRBs in one group fill the replay buffer, and dense PRBs of both groups then drain it in
+        // mixed order.
+        for (int section = 0; section < 16; section++) begin
+            group_masks(masks, section % 2, 100);
+            for (int prb = 1 + section % 4; prb < PRBS; prb++) begin
+                masks[prb] = rng.mask(50 + rng.below(50));
+            end
+            push_section(masks, EXPONENT_ANY, 0, 0, -1, 0);
+        end
+        wait_idle();
+        check_all_counters();
+
+        // PRBs of one group, of both and dense random ones in every order
+        for (int section = 0; section < 40; section++) begin
+            for (int prb = 0; prb < PRBS; prb++) begin
+                kind = rng.below(6);
+                group_choice = rng.below(2);
+                masks[prb] = rng.mask(40 + rng.below(61));
+                for (int beam = 0; beam < BEAMS; beam++) begin
+                    if (kind < 3 && bank_group(beam, prb) != group_choice) begin
+                        masks[prb][beam] = 1'b0;
+                    end
+                end
+                if (kind == 5) begin
+                    masks[prb] = '1;
+                end
+            end
+            push_section(masks, EXPONENT_ANY, 0, 0, -1, 0);
+        end
+        wait_idle();
+        check_all_counters();
+
+        // a section in one group, then at once a short one in the other, each way round
+        detector_mode = READ_SWEEP;
+        for (int group_index = 0; group_index < 2; group_index++) begin
+            group_masks(masks, group_index, 100);
+            push_section(masks, EXPONENT_ANY, 0, 0, -1, 0);
+            group_masks(masks, 1 - group_index, 4);
+            push_section(masks, EXPONENT_ANY, 0, 0, -1, 0);
+        end
+        wait_idle();
+        check_all_counters();
     endtask
 
     task automatic test_latency();
         masks_t masks;
+        int kind;
         detector_mode = READ_SAMPLE;
         detector_sample_count = 16;
         for (int leading = 0; leading <= 4; leading++) begin
@@ -2061,6 +2282,36 @@ module fhrx_tb;
             fail($sformatf("%0d of 9 tiles had their ready latency checked", tiles_bounded));
         end
         $display("longest tile-ready latency %0d cycles", longest_tile_latency);
+
+        // PRB 0 has one beam and the others two, so the cursor's second slot takes the first beam of every
+        // PRB after the first. Over the sections that first beam visits every position.
+        detector_mode = READ_ACTIVE;
+        detector_sample_count = 4;
+        for (int position = 0; position < BEAMS; position++) begin
+            masks[0] = 64'b1 << ((5 * position) % BEAMS);
+            for (int prb = 1; prb < PRBS; prb++) begin
+                masks[prb] = (64'b1 << ((position + 9 * prb) % BEAMS)) | (64'b1 << (BEAMS - 1));
+            end
+            push_section(masks, EXPONENT_ANY, 0, 0, -1, 0);
+        end
+
+        // sparse PRBs of one to three beams between empty ones
+        for (int section = 0; section < 32; section++) begin
+            for (int prb = 0; prb < PRBS; prb++) begin
+                kind = rng.below(10);
+                masks[prb] = '0;
+                if (kind >= 3) begin
+                    masks[prb][rng.below(BEAMS)] = 1'b1;
+                end
+                if (kind >= 8) begin
+                    masks[prb][rng.below(BEAMS)] = 1'b1;
+                    masks[prb][rng.below(BEAMS)] = 1'b1;
+                end
+            end
+            push_section(masks, EXPONENT_ANY, 0, 0, -1, 0);
+        end
+        wait_idle();
+        check_all_counters();
     endtask
 
     task automatic run_case(input string name);
@@ -2133,7 +2384,7 @@ module fhrx_tb;
         rng = new(longint'(seed));
         core_rng = new(longint'(seed) + 1000);
         register_rng = new(longint'(seed) + 2000);
-        watchdog_cycles = 40000;
+        watchdog_cycles = 80000;
 
         rst_core_n = 1'b0;
         rst_cfg_n = 1'b0;
