@@ -51,7 +51,8 @@ testbench (``tb/``), model names are the Murphi models (``model/``).
      - serious
      - The A0 flow repairs hold to a 10 ps margin at SS and FF in both modes,
        and slew toward 90 ps, within the 8% hold-buffer share.
-     - A0 run record (endpoints under 10 ps), B0 ECO run
+     - run ``signoff-2`` (worst hold +13.3 ps at FF, so no endpoint is
+       within 10 ps); the B0 ECO run is not made yet
    * - 5
      - A ready flop with a synchronous clear is still high on the first edge
        that samples the reset, and gating ready with the reset port breaks

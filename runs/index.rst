@@ -87,3 +87,36 @@ cell area without SRAMs.
      - 7,571
      - 52.16%
      - ``signoff_1.rst``
+   * - route-3
+     - ab9bb57
+     - GDS, port buffers and slew repair
+     - +28.5
+     - 0
+     - +13.3
+     - 0
+     - 0
+     - 7,635
+     - 52.30%
+     - ``signoff_2.rst``
+   * - signoff-2
+     - a39838c, clean clone
+     - whole sign-off on route-3
+     - +28.5
+     - 0
+     - +13.3
+     - 0
+     - 0
+     - 7,635
+     - 52.30%
+     - ``signoff_2.rst``
+   * - signoff-3
+     - 0adde19
+     - whole sign-off on route-3, SIGNOFF PASS
+     - +28.5
+     - 0
+     - +13.3
+     - 0
+     - 0
+     - 7,635
+     - 52.30%
+     - ``signoff_3.rst``

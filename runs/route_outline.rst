@@ -43,3 +43,9 @@ The clock trees came out within 10 ps of each other in mean insertion (SS:
 clk_core 259.8 ps, clk_cfg 250.6 ps; FF: 149.3 and 146.7 ps), and the SRAM
 clock pins are hung on the register tree 11 to 74 ps ahead of the registers,
 which gives their inputs hold margin and the read path time.
+
+The first global route (``route-1``) reported gcell edges over the capacity
+that the layer adjustment leaves, all with free tracks and none over real
+capacity. They lie at x of about 154 and 268 um, y 3 to 25 um, where the
+logic meets the routing bands south of the SRAM groups; none lies over an
+SRAM. The placement's congestion map is ``excerpts/place_2_congestion.png``.

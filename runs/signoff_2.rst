@@ -47,6 +47,13 @@ of the old ``scan_out`` drivers (commit ab9bb57) closed every failure of
      - 18 of 30, 14 of 20
      - 23 of 30, 19 of 20
 
+The worst path of each mode and corner is in
+``excerpts/signoff_2_worst_paths.txt``. Setup at SS is bound by the mask
+table's PRB select register into the prefix network's group bases (+28.5 ps);
+at TT and FF by the ingress valid into the skid buffer. Hold is bound by scan
+shift paths between neighbouring flops (+13.3 ps at FF), so the B0 hold
+uncertainty of 10 ps would still leave +8.3 ps.
+
 Setup lost 18 ps to the input buffers on ``s_axis_*``, which now lead the
 worst path. Three data pins stay between 90 and 91 ps of slew at SS, against
 the 90 ps that the B0 ECO will ask for.
