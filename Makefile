@@ -137,6 +137,46 @@ gds: $(RESULTS)/6_final.gds $(REPORTS)/6_final.png
 
 .PHONY: gds
 
+# hand-off views
+# The views read the routed layout as it stands and never run the flow. Its
+# files are named by their absolute paths, which no rule builds, so make only
+# compares dates with them and stops if one is missing.
+VIEWS := $(RESULTS)/views
+VIEW_CORNERS := ss tt ff
+LAYOUT := $(abspath $(RESULTS))/6_final
+VIEW_FILES := $(addprefix $(VIEWS)/fhrx,.gds .lef .v _func.sdc _shift.sdc \
+	$(foreach corner,$(VIEW_CORNERS),_$(corner).lib _$(corner).spef))
+
+# $(call view,NAME): one session of the place-and-route tool for the abstract or a corner
+define view
+	@mkdir -p $(VIEWS) $(LOGS)
+	@echo "views: $(1)"
+	@VIEW=$(1) $(PNR) flow/views.tcl > $(LOGS)/views_$(1).log 2>&1 \
+		|| { tail -40 $(LOGS)/views_$(1).log; exit 1; }
+endef
+
+views: $(VIEW_FILES)
+
+$(VIEWS)/fhrx.gds: $(LAYOUT).gds
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(VIEWS)/fhrx.v: $(LAYOUT).v
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(VIEWS)/fhrx_%.sdc: constraints/fhrx_%.sdc
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(VIEWS)/fhrx.lef: $(LAYOUT).odb flow/views.tcl flow/settings.tcl
+	$(call view,abstract)
+
+$(VIEWS)/fhrx_%.lib $(VIEWS)/fhrx_%.spef: $(LAYOUT).odb flow/views.tcl flow/settings.tcl $(CONSTRAINTS)
+	$(call view,$*)
+
+.PHONY: views
+
 # floorplan and scan targets on a placed layout
 CHECK_FLOORPLAN = $(PYTHON) flow/check_floorplan.py --settings flow/settings.tcl
 

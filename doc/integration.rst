@@ -9,10 +9,8 @@ in ``interface.rst``.
 Views
 -----
 
-The hand-off views of the routed block are the ones below. The flow
-already writes the GDS, the netlist and the parasitics of its own final
-stage; the abstract, the timing views and the hand-off copies of the
-constraints are not built yet.
+``make views`` writes the hand-off views of the routed block under
+``build/fhrx/views/``. It reads the routed layout and never runs the flow.
 
 .. list-table::
    :header-rows: 1
@@ -34,7 +32,12 @@ constraints are not built yet.
 
 Each timing view is written in a session with only its own corner loaded, from
 constraints without the port driving cells, so that the fast view keeps the
-fast clock-to-output delays.
+fast clock-to-output delays. ASAP7 has one set of extraction rules, so the
+three parasitics files differ only where the extractor reads the corner's
+libraries. The SRAM has a typical view only, so its arcs in the slow and fast
+views are the typical ones with the constraints' 10% derate. The constraints
+source the sign-off command's helper ``/opt/signoff/sdc.tcl`` for the port
+budgets, which the top's own constraints must replace or provide.
 
 Clocks
 ------
@@ -99,8 +102,8 @@ length.
 Power
 -----
 
-The block has one supply and one ground. M8 and M9 carry its straps, which
-the top joins. The block's own static drop is limited to 3% of the supply at
+The block has one supply and one ground. M8 and M9 carry its straps; the
+block's supply pins are its M9 straps, which the top joins. The block's own static drop is limited to 3% of the supply at
 the workload's power with 5 mW for each SRAM; the README gives the measured
 figure. The top's own drop adds to
 this, so the top must budget its grid for its own share of the rail.
