@@ -46,3 +46,16 @@ section) was seen to fail on a copy of the RTL whose tile-ready flops were
 cleared from the reset port alone: the bench reported a tile presented with
 no section outstanding. The three one-beam sections behind a held tile were
 not seen to fail on a bad input, because no such copy of the RTL was made.
+
+Next runs
+---------
+
+- The B0 ECO on this database: the hold slack leaves +8.3 ps at the B0
+  uncertainty of 10 ps, and three data pins between 90 and 91 ps of slew at
+  SS must come under 90 ps, which should take a few resized cells.
+- Setup at SS is bound by the mask table's PRB select register (about 1,100
+  loads) into the prefix network; a copy of that register per PRB half would
+  buy margin, at the cost of an RTL change after freeze.
+- Keeping the per-word half select as separate cells in the channels would
+  bring the M6 crossing at each group's innermost SRAM back to the planned
+  830 nets.
