@@ -120,3 +120,14 @@ cell area without SRAMs.
      - 7,635
      - 52.30%
      - ``signoff_3.rst``
+   * - signoff-4
+     - 478d9c3, clean clone
+     - make signoff, SIGNOFF PASS
+     - +28.5
+     - 0
+     - +13.3
+     - 0
+     - 0
+     - 7,635
+     - 52.30%
+     - ``signoff_4.rst``
