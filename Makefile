@@ -177,6 +177,35 @@ $(VIEWS)/fhrx_%.lib $(VIEWS)/fhrx_%.spef: $(LAYOUT).odb flow/views.tcl flow/sett
 
 .PHONY: views
 
+# B0 ECO
+# The ECO works on the signed-off A0 layout and never rebuilds it: the base
+# files are named by their absolute paths, which no rule builds. Its results
+# stay in their own folder.
+ECO_RESULTS := $(BUILD)/fhrx_b0
+ECO_BASE := $(abspath $(RESULTS))/6_final
+ECO_INPUTS := eco/b0/eco.tcl eco/b0/fhrx_func.sdc eco/b0/fhrx_shift.sdc $(CONSTRAINTS) \
+	constraints/fhrx_shift.sdc flow/settings.tcl flow/scenes.tcl
+
+$(ECO_RESULTS)/7_eco.odb: $(ECO_BASE).odb $(ECO_INPUTS)
+	@mkdir -p $(ECO_RESULTS)/logs
+	@echo "eco: B0"
+	RESULTS_DIR=$(ECO_RESULTS) $(PNR) eco/b0/eco.tcl > $(ECO_RESULTS)/logs/7_eco.log 2>&1 \
+		|| { tail -40 $(ECO_RESULTS)/logs/7_eco.log; exit 1; }
+	@cat $(ECO_RESULTS)/reports/7_eco.txt
+
+$(ECO_RESULTS)/7_eco.def $(ECO_RESULTS)/7_eco.v: $(ECO_RESULTS)/7_eco.odb
+
+$(ECO_RESULTS)/7_eco.gds: $(ECO_RESULTS)/7_eco.def flow/merge_gds.py
+	klayout -zz -r flow/merge_gds.py -rd def_file=$< -rd gds_file=$@ > $(ECO_RESULTS)/logs/7_eco_gds.log 2>&1 \
+		|| { tail -20 $(ECO_RESULTS)/logs/7_eco_gds.log; exit 1; }
+	@tail -1 $(ECO_RESULTS)/logs/7_eco_gds.log
+
+eco: $(ECO_RESULTS)/7_eco.odb
+eco-gds: $(ECO_RESULTS)/7_eco.gds
+
+.PHONY: eco eco-gds
+# end of B0 ECO
+
 # floorplan and scan targets on a placed layout
 CHECK_FLOORPLAN = $(PYTHON) flow/check_floorplan.py --settings flow/settings.tcl
 
@@ -219,11 +248,14 @@ ci: $(CI_STEPS)
 model:
 	bash model/run.sh
 
-# The whole sign-off: the flow to GDS, the sign-off command, then the
-# project's own checks of the targets that the command does not measure.
+# The whole sign-off: the flow to GDS, the sign-off command, the project's own
+# checks of the targets that the command does not measure, then the B0 ECO on
+# the signed-off layout and its own sign-off.
 signoff: all
 	signoff run signoff/fhrx.toml
 	$(MAKE) own-checks
+	$(MAKE) eco-gds
+	signoff run signoff/fhrx-b0.toml --out $(BUILD)/signoff/fhrx-b0
 
 clean:
 	rm -rf $(RESULTS)
