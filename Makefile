@@ -256,6 +256,7 @@ signoff: all
 	$(MAKE) own-checks
 	$(MAKE) eco-gds
 	signoff run signoff/fhrx-b0.toml --out $(BUILD)/signoff/fhrx-b0
+	$(MAKE) utilization hold-buffers vt-mix CHECK_DEF=$(BUILD)/fhrx_b0/7_eco.def
 
 clean:
 	rm -rf $(RESULTS)

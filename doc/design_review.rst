@@ -52,7 +52,7 @@ testbench (``tb/``), model names are the Murphi models (``model/``).
      - The A0 flow repairs hold to a 10 ps margin at SS and FF in both modes,
        and slew toward 90 ps, within the 8% hold-buffer share.
      - run ``signoff-2`` (worst hold +13.3 ps at FF, so no endpoint is
-       within 10 ps); the B0 ECO run is not made yet
+       within 10 ps); run ``eco-b0``, which met B0 with 179 cells changed
    * - 5
      - A ready flop with a synchronous clear is still high on the first edge
        that samples the reset, and gating ready with the reset port breaks

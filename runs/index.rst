@@ -131,3 +131,14 @@ cell area without SRAMs.
      - 7,635
      - 52.30%
      - ``signoff_4.rst``
+   * - eco-b0
+     - 30266e4
+     - B0 ECO on signoff-4's layout, its sign-off
+     - +28.5
+     - 0
+     - +8.3 at 10 ps
+     - 0
+     - 0
+     - 7,642
+     - 52.31%
+     - ``eco_b0.rst``
