@@ -103,3 +103,9 @@ min = 1140
 figure = "macro_area_um2"
 min = 16850
 max = 16860
+
+# outline at RTL freeze, 52% utilization routed
+[[goal]]
+figure = "die_area_um2"
+min = 49000
+max = 49600
