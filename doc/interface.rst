@@ -45,12 +45,18 @@ cycle is handled normally.
 return to free, any tile held by the detector is withdrawn, records in flight
 are dropped and the counters read zero. While it is low, ``s_axis_tready``,
 ``det_req_ready``, ``det_tile_ready`` and ``det_rsp_valid`` are low. A section
-that was partly received is lost; the first beat accepted after the reset is
-taken as the first mask beat of a new section. The SRAM contents are not
-cleared, which is never visible because inactive positions read as zeros and a
-half is presented only after a whole section was written to it. The AXI4-Lite
-slave goes on answering during a core reset; the counters read zero and
-``STATUS`` reads both halves free.
+that was partly received is lost. After the reset the block waits for a start
+beat, as it does after every section, so the beats of a cut section that the
+sender still holds are accepted, discarded and counted in ``DISCARD_COUNT``,
+and the next start beat is mask beat 0 of a new section. For example, a reset
+that leaves the last two payload beats of a section with the sender gives no
+tile from them, ``DISCARD_COUNT`` reads 2, and the next section is received
+whole. A reset that falls between two sections loses nothing, as long as the
+sender still holds the next start beat. The SRAM contents are not cleared,
+which is never visible because inactive positions read as zeros and a half is
+presented only after a whole section was written to it. The AXI4-Lite slave
+goes on answering during a core reset. The counters read zero and ``STATUS``
+reads both halves free.
 
 ``rst_cfg_n`` alone resets the AXI4-Lite slave. While it is low,
 ``s_axil_awready``, ``s_axil_wready`` and ``s_axil_arready`` are low, and
@@ -89,17 +95,22 @@ AXI4-Stream slave on ``clk_core``, on the north edge.
      - Last beat of a section
    * - ``s_axis_tuser``
      - in
-     - 26
-     - Section sideband, read on the first beat of a section only:
-       ``[11:0]`` section ID, ``[15:12]`` symbol, ``[25:16]`` start PRB
+     - 27
+     - Section sideband. ``[26]`` section start, valid on every beat: high on
+       the first mask beat of a section and low on every other beat.
+       ``[25:0]`` are read on the start beat only and may hold any value on
+       other beats: ``[11:0]`` section ID, ``[15:12]`` symbol, ``[25:16]``
+       start PRB
 
 Section format
 ~~~~~~~~~~~~~~
 
-A section carries eight PRBs of 64 beams. Its first two beats are the masks:
-beat 0 holds the 64-bit active-beam masks of PRBs 0 to 3, beat 1 those of PRBs
-4 to 7, PRB p in bits ``64(p mod 4)+63 : 64(p mod 4)``. Bit b of PRB p's mask is
-set when beam b is active in PRB p.
+A section carries eight PRBs of 64 beams. Its first two beats are the masks.
+Beat 0 is the start beat, the only beat of the section with
+``s_axis_tuser[26]`` set, and its ``s_axis_tuser[25:0]`` becomes the tile's
+tag. Beat 0 holds the 64-bit active-beam masks of PRBs 0 to 3, beat 1 those of
+PRBs 4 to 7, PRB p in bits ``64(p mod 4)+63 : 64(p mod 4)``. Bit b of PRB p's
+mask is set when beam b is active in PRB p.
 
 The payload starts at bit 0 of beat 2. It holds one 224-bit record for each
 active beam, in PRB order and, within a PRB, in beam order, packed without gaps.
@@ -127,31 +138,59 @@ expanded record.
 Example: e = 3, I = -200 (0x138) gives -1600 (0xF9C0); e = 9, I = 100 gives
 51200, which saturates to 32767 (0x7FFF).
 
+Framing
+~~~~~~~
+
+The block finds sections by the start bit. Between sections it waits for a
+start beat: every beat with ``s_axis_tuser[26]`` low is accepted and
+discarded, whatever its ``s_axis_tlast``, and ``DISCARD_COUNT`` counts it.
+It waits from a core reset and from the end of every section, well formed or
+not. With a sender that keeps to the format, a section's last beat is always
+followed by the next start beat, so beats are discarded only after a core
+reset that cut a section.
+
+A start beat ends whatever section is open, in place of mask beat 1, at any
+payload beat, or after the expected last beat of a long section. The open
+section is then malformed, and ends just before the start beat. The start
+beat itself belongs to the next section, whose mask beat 0 it is once the open
+section has drained. A section that ended with tlast on its expected beat is
+no longer open, so the start beat after it is the normal next section.
+
 Malformed sections
 ~~~~~~~~~~~~~~~~~~
 
-A section is malformed when ``s_axis_tlast`` is not on beat ``1 + P``: either
-earlier (a truncated section, tlast on a mask beat included) or not on that
-beat (a long section). A truncated section ends at its tlast beat. A long one
-is discarded up to and including the next beat with tlast, and every beat up to
-there is accepted. A malformed section gives no tile: the half it was written
-to returns to free once its records have drained, and ``MALFORMED_COUNT``
-counts it once. The records of a malformed section that arrived whole are
-expanded and written to its half, and count in ``SAT_COUNT`` and
-``STALL_COUNT``; a partly received record is dropped. The
-next beat after its tlast is the first mask beat of the next section.
+A section is well formed when its tlast is on beat ``1 + P``, with no tlast
+and no start beat before it. A malformed section is one of these:
+
+- truncated by tlast: ``s_axis_tlast`` on an earlier beat, mask beats
+  included. The section ends at its tlast beat. A start beat that also has
+  tlast is a section of one beat and is truncated.
+- cut by a start beat before beat ``1 + P``. The section ends just before the
+  start beat.
+- long: beat ``1 + P`` has no tlast. The beats after it are accepted and
+  dropped up to and including the next beat with tlast, or up to but not
+  including the next start beat, whichever comes first. They belong to the
+  section and are not counted in ``DISCARD_COUNT``.
+
+A malformed section gives no tile: the half it was written to returns to free
+once its records have drained, and ``MALFORMED_COUNT`` counts it once. The
+records of a malformed section that arrived whole are expanded and written to
+its half, and count in ``SAT_COUNT`` and ``STALL_COUNT``. A record that was
+only partly received is dropped, the same way for a section truncated by tlast
+and one cut by a start beat.
 
 Flow control
 ~~~~~~~~~~~~
 
 ``s_axis_tready`` is a register output. It is low in reset, and otherwise falls
 only when the block cannot take more data: the input buffer is full, because
-the first beat of a section waits until a tile half is free, because the
+the start beat of a section waits until a tile half is free, because the
 pipeline stalls on bank conflicts, or for a few cycles after a malformed
-section while its records drain. With every beam active and a free half the
-block takes one beat per cycle without a gap.
+section while its records drain. The beat after a malformed section, the start
+beat that cut it included, waits in the input buffer until then. With every
+beam active and a free half the block takes one beat per cycle without a gap.
 
-The input buffer holds two beats. A section whose first beat waits for a half
+The input buffer holds two beats. A section whose start beat waits for a half
 takes that half at the edge after it becomes free. So after a release sampled
 at edge n, with the other half busy, the waiting section binds at edge n+4,
 ``s_axis_tready`` is high again from edge n+4, and the beat after the two
@@ -178,8 +217,8 @@ On ``clk_core``, on the south edge.
    * - ``det_tile_tag``
      - out
      - 26
-     - The tile's section sideband, as ``s_axis_tuser``; valid while
-       ``det_tile_ready`` is high
+     - The tile's tag, ``s_axis_tuser[25:0]`` of its section's start beat,
+       valid while ``det_tile_ready`` is high
    * - ``det_tile_release``
      - in
      - 1
@@ -366,6 +405,14 @@ output is a register.
      - RW
      - 0
      - Well-formed sections, counted when their tile becomes ready
+   * - 0x020
+     - ``DISCARD_COUNT``
+     - RW
+     - 0
+     - Beats accepted and discarded while a section start was awaited, after
+       a core reset or after the end of a section
+
+Offsets that the table does not list, 0x00C among them, are unmapped.
 
 The counters are 32-bit, stop at 0xFFFFFFFF and live in the core domain,
 cleared by ``rst_core_n``. Any write to a counter clears it. The write response

@@ -36,8 +36,9 @@ Pipeline
    * - ingress
      - ``fhrx_ingress``
      - Two-entry skid buffer, so ``s_axis_tready`` is a flop. Section
-       framing: mask beats, payload beats, the expected length from the mask
-       popcount, and malformed-section detection.
+       framing by the section-start bit: mask beats, payload beats, the
+       expected length from the mask popcount, malformed-section detection
+       and the discarding of beats while a start beat is awaited.
    * - mask table
      - ``fhrx_mask_table``
      - Two section buffers of 8 x 64 mask bits in flops. One feeds the
@@ -81,6 +82,10 @@ Pipeline
    * - detector port
      - ``fhrx_det_port``
      - Registered request and fixed-latency response.
+   * - counters
+     - ``fhrx_counters``
+     - Saturation, stall, malformed-section, section and discard counters on
+       ``clk_core``, each with its own clear and near-full flag.
    * - registers
      - ``fhrx_regs``
      - AXI4-Lite slave on ``clk_cfg``, geometry, status and counters.
@@ -94,11 +99,44 @@ of the section from the masks alone, and the window gives the k-th record from
 the payload alone, because record positions do not depend on the masks. Both
 streams are in order, so the join pairs them without a record index.
 
+Section framing
+~~~~~~~~~~~~~~~
+
+The framer in ``fhrx_ingress`` reads the section-start bit,
+``s_axis_tuser[26]``, from the head flop of the skid buffer. Its states are
+MASK0, MASK1, PAYLOAD, CHECK and DRAIN. MASK0 is entered from a core reset and
+after every section. There a beat without the start bit is taken and dropped,
+and a start beat waits for a free half, binds and becomes mask beat 0. In MASK1
+and PAYLOAD a start beat is not taken. It ends the open section as malformed
+and stays in the head flop while the framer drains (DRAIN) exactly as after an
+early tlast. The framer then returns to MASK0 and takes it as the next
+section's mask beat 0. A long section stays in PAYLOAD after its expected last
+beat and takes the beats up to its tlast or up to the next start beat, and no
+record comes of them.
+
+The window closes a section only on a forwarded beat with tlast, and the start
+beat that cuts a section in PAYLOAD never reaches the window. The framer
+therefore sends the window an end-of-section pulse on that abort, which closes
+the section as tlast would: the whole records leave and a partial one is
+dropped. Without it the window would stay open, the drain would never end and
+``s_axis_tready`` would stay low.
+
+Each beat dropped in MASK0 is one event for ``fhrx_counters``, which counts it
+on ``clk_core`` with its own clear bit and near-full flag, like the other
+counters, and ``fhrx_regs`` maps the count as ``DISCARD_COUNT``. A counter on
+``clk_cfg`` would miss every second event on consecutive core cycles, and
+would survive a core reset.
+
+The start bit adds at most one gate behind the head flop, and
+``s_axis_tready`` stays a flop, so the ingress port budgets are unchanged. The
+check adds no cycle and no stage to the record path, so the throughput and
+latency figures below still hold.
+
 Tile ownership
 ~~~~~~~~~~~~~~
 
 Each half is free, filling, ready or held. A section binds to a free half when
-its first mask beat leaves the skid buffer; until a half is free, that beat
+its start beat leaves the skid buffer. Until a half is free, that beat
 waits there and ``s_axis_tready`` falls once the skid buffer is full. The
 half's active bitmap is written from the two mask beats as they pass, so it
 never depends on what the mask table holds later. A half becomes ready when its
@@ -108,11 +146,12 @@ the release until every accepted read has returned its data, and only then is
 free again.
 
 A malformed section returns its half to free once none of its records is left
-in the pipeline or the replay buffer. The framer holds the next section's
-first beat until the front pipeline holds no record of the malformed section,
-and then clears the cursor and join queue of it.
+in the pipeline or the replay buffer. The framer holds the next beat, which
+is the start beat itself when one cut the section, until the front pipeline
+holds no record of the malformed section, and then clears the cursor and join
+queue of it.
 
-Binding at the first beat costs nothing at the line rate and makes the
+Binding at the start beat costs nothing at the line rate and makes the
 bitmap's source obvious. It also means that a section can never wait inside
 the pipeline for a half, so the replay buffer only ever holds records of
 halves that are filling.

@@ -14,7 +14,10 @@ BEAMS = 64
 PRBS = 8
 RECORDS_PER_TILE = BEAMS * PRBS
 RES = 12
-TUSER_BITS = 26
+TUSER_BITS = 27
+TAG_BITS = 26
+START = 1 << TAG_BITS
+TAG_MASK = START - 1
 
 BEAT_MASK = (1 << BEAT_BITS) - 1
 RECORD_MASK = (1 << RECORD_BITS) - 1
@@ -120,46 +123,76 @@ class Tile:
 
 @dataclass
 class Verdict:
-    kind: str  # "tile", "truncated" or "long"
+    kind: str  # "tile", or malformed: "truncated", "cut" or "long"
     tile: Tile = None
     saturated_records: int = 0
+
+
+@dataclass
+class Counters:
+    sections: int = 0
+    malformed: int = 0
+    saturated: int = 0
+    discarded: int = 0
 
 
 class StreamParser:
     """Splits an accepted beat stream into sections as the block does."""
 
     def __init__(self):
+        self.reset()
+
+    def reset(self):
+        """Core reset: the open section is lost and the counters clear."""
         self.beats = []
         self.tag = 0
-        self.discarding = False
+        self.open = False
+        self.overrun = False
+        self.counters = Counters()
 
     def feed(self, data, last, user):
-        if self.discarding:
+        """Take one accepted beat and return the verdicts of the sections it ends."""
+        verdicts = []
+
+        # A start beat ends the open section and then opens its own.
+        if user & START:
+            if self.open:
+                verdicts.append(self._malformed("long" if self.overrun else "cut"))
+            self.open = True
+            self.overrun = False
+            self.beats = []
+            self.tag = user & TAG_MASK
+        elif not self.open:
+            self.counters.discarded += 1
+            return verdicts
+        elif self.overrun:
             if last:
-                self.discarding = False
-            return None
-        if not self.beats:
-            self.tag = user & ((1 << TUSER_BITS) - 1)
+                verdicts.append(self._malformed("long"))
+            return verdicts
+
         self.beats.append(data & BEAT_MASK)
         index = len(self.beats) - 1
-        expected_last = None
-        if index >= 1:
-            masks = self._masks()
-            expected_last = 1 + payload_beats(len(active_beams(masks)))
-        if last and (expected_last is None or index < expected_last):
-            verdict = Verdict("truncated", saturated_records=self._saturated_so_far())
-            self.beats = []
-            return verdict
-        if expected_last is not None and index == expected_last:
-            if last:
-                tile = unpack_section(self.beats, self.tag)
-                self.beats = []
-                return Verdict("tile", tile=tile, saturated_records=tile.saturated_count())
-            verdict = Verdict("long", saturated_records=self._saturated_so_far())
-            self.beats = []
-            self.discarding = True
-            return verdict
-        return None
+        expected_last = 1 + payload_beats(len(active_beams(self._masks()))) if index >= 1 else None
+        if last and index == expected_last:
+            tile = unpack_section(self.beats, self.tag)
+            self.open = False
+            self.counters.sections += 1
+            self.counters.saturated += tile.saturated_count()
+            verdicts.append(Verdict("tile", tile=tile, saturated_records=tile.saturated_count()))
+        elif last:
+            verdicts.append(self._malformed("truncated"))
+        elif index == expected_last:
+            # reported when the tail ends, as the block does
+            self.overrun = True
+        return verdicts
+
+    def _malformed(self, kind):
+        verdict = Verdict(kind, saturated_records=self._saturated_so_far())
+        self.open = False
+        self.overrun = False
+        self.counters.malformed += 1
+        self.counters.saturated += verdict.saturated_records
+        return verdict
 
     def _masks(self):
         return [(self.beats[prb // 4] >> (64 * (prb % 4))) & ((1 << 64) - 1) for prb in range(PRBS)]
@@ -172,6 +205,36 @@ class StreamParser:
         payload = _payload(self.beats)
         count = min(received, len(active_beams(masks)))
         return sum(expand(_record(payload, k))[1] for k in range(count))
+
+
+class CoreReset:
+    """A core reset between two accepted beats."""
+
+
+@dataclass
+class Outcome:
+    verdicts: list
+    counters: Counters
+
+    @property
+    def tiles(self):
+        return [verdict.tile for verdict in self.verdicts if verdict.kind == "tile"]
+
+    @property
+    def kinds(self):
+        return [verdict.kind for verdict in self.verdicts]
+
+
+def run(stream):
+    """Feed a list of beats and core resets, return every verdict and the counters at the end."""
+    parser = StreamParser()
+    verdicts = []
+    for item in stream:
+        if isinstance(item, CoreReset):
+            parser.reset()
+        else:
+            verdicts += parser.feed(item.data, item.last, item.user)
+    return Outcome(verdicts, parser.counters)
 
 
 def _payload(beats):
@@ -224,13 +287,18 @@ class StreamBeat:
     user: int
 
 
+def other_user(rng):
+    """Sideband of a beat other than the start beat: start low, the rest random."""
+    return rng.getrandbits(TAG_BITS)
+
+
 def well_formed(rng, masks, records=None, tag=None):
     count = len(active_beams(masks))
     if records is None:
         records = [random_record(rng) for _ in range(count)]
     beats = section_beats(masks, records, rng.getrandbits(BEAT_BITS))
-    tag = rng.getrandbits(TUSER_BITS) if tag is None else tag
-    return [StreamBeat(data, n == len(beats) - 1, tag if n == 0 else rng.getrandbits(TUSER_BITS))
+    tag = rng.getrandbits(TAG_BITS) if tag is None else tag
+    return [StreamBeat(data, n == len(beats) - 1, START | tag if n == 0 else other_user(rng))
             for n, data in enumerate(beats)]
 
 
@@ -243,12 +311,24 @@ def truncated(rng, masks, last_beat):
     return beats
 
 
-def overlong(rng, masks, extra):
+def cut(rng, masks, length):
+    """The first beats of a section, without tlast, as a sender that abandons it."""
+    beats = well_formed(rng, masks)[:length]
+    for beat in beats:
+        beat.last = False
+    return beats
+
+
+def overlong(rng, masks, extra, last=True):
     beats = well_formed(rng, masks)
     beats[-1].last = False
-    beats += [StreamBeat(rng.getrandbits(BEAT_BITS), n == extra - 1, rng.getrandbits(TUSER_BITS))
-              for n in range(extra)]
+    beats += leftovers(rng, extra, extra - 1 if last else None)
     return beats
+
+
+def leftovers(rng, count, last_beat=None):
+    """Beats with the start bit low, as after a cut section or a core reset."""
+    return [StreamBeat(rng.getrandbits(BEAT_BITS), n == last_beat, other_user(rng)) for n in range(count)]
 
 
 def examples_case(rng):
@@ -277,40 +357,59 @@ def examples_case(rng):
 
 
 def mixed_case(rng):
+    def masks(density):
+        return [random_mask(rng, density) for _ in range(PRBS)]
+
     sections = []
-    sections.append(well_formed(rng, [random_mask(rng, 0.3) for _ in range(PRBS)]))
-    sections.append(truncated(rng, [random_mask(rng, 0.5) for _ in range(PRBS)], 20))
-    sections.append(well_formed(rng, [random_mask(rng, 0.1) for _ in range(PRBS)]))
-    sections.append(overlong(rng, [random_mask(rng, 0.05) for _ in range(PRBS)], 3))
-    sections.append(truncated(rng, [random_mask(rng, 0.5) for _ in range(PRBS)], 0))
-    sections.append(well_formed(rng, [random_mask(rng, 0.2) for _ in range(PRBS)]))
+    sections.append(well_formed(rng, masks(0.3)))
+    sections.append(truncated(rng, masks(0.5), 20))
+    sections.append(well_formed(rng, masks(0.1)))
+    sections.append(overlong(rng, masks(0.05), 3))
+    sections.append(truncated(rng, masks(0.5), 0))
+    sections.append(well_formed(rng, masks(0.2)))
+
+    # start beats that end an open section: in place of mask beat 1, at a
+    # payload beat, in place of the expected last beat, after a long section
+    # without tlast, and one that also carries tlast
+    sections.append(cut(rng, masks(0.2), 1))
+    sections.append(well_formed(rng, masks(0.05)))
+    sections.append(cut(rng, masks(0.3), 2 + 40))
+    sections.append(well_formed(rng, masks(0.05)))
+    section = masks(0.1)
+    sections.append(cut(rng, section, 1 + payload_beats(len(active_beams(section)))))
+    sections.append(overlong(rng, masks(0.05), 4, last=False))
+    sections.append(well_formed(rng, masks(0.05)))
+    sections.append(cut(rng, masks(0.1), 2 + 5))
+    sections.append(truncated(rng, masks(0.1), 0))
+
+    # beats after an early tlast are discarded up to the next start beat, a
+    # tlast among them included
+    sections.append(truncated(rng, masks(0.3), 10))
+    sections.append(leftovers(rng, 3, 1))
+    sections.append(well_formed(rng, masks(0.1)))
     return sections
 
 
 CASES = {"examples": examples_case, "mixed": mixed_case}
 
 
+def beat_line(beat):
+    """{4'b0, tlast, tuser[26:0]} then tdata, 288 bits in hex."""
+    return f"{int(beat.last) << TUSER_BITS | beat.user:08x}{beat.data:064x}"
+
+
 def write_case(name, sections, folder, command):
     stream = [beat for section in sections for beat in section]
-    parser = StreamParser()
-    tiles = []
-    malformed = 0
-    malformed_saturated = 0
-    for beat in stream:
-        verdict = parser.feed(beat.data, beat.last, beat.user)
-        if verdict is None:
-            continue
-        if verdict.kind == "tile":
-            tiles.append(verdict.tile)
-        else:
-            malformed += 1
-            malformed_saturated += verdict.saturated_records
+    outcome = run(stream)
+    tiles = outcome.tiles
+    malformed = outcome.counters.malformed
+    malformed_saturated = sum(verdict.saturated_records for verdict in outcome.verdicts if verdict.kind != "tile")
     header = f"// generated by {command}\n"
     folder = Path(folder)
     folder.mkdir(parents=True, exist_ok=True)
 
-    # beats: {5'b0, tlast, tuser[25:0]} then tdata, 288 bits a line
-    lines = [f"{(int(beat.last) << 26 | beat.user):08x}{beat.data:064x}" for beat in stream]
+    # beats, one a line
+    lines = [beat_line(beat) for beat in stream]
     (folder / f"{name}.beats.hex").write_text(header + "\n".join(lines) + "\n")
 
     # expanded records, nonzero ones only, at tile * 512 + PRB * 64 + beam
@@ -327,7 +426,7 @@ def write_case(name, sections, folder, command):
     for tile in tiles:
         lines.append(f"{tile.active_count() << 48 | tile.saturated_count() << 32 | tile.tag:016x}")
     (folder / f"{name}.tiles.hex").write_text(header + "\n".join(lines) + "\n")
-    return len(stream), len(tiles), malformed
+    return len(stream), len(tiles), malformed, outcome.counters.discarded
 
 
 def main(argv=None):
@@ -339,8 +438,8 @@ def main(argv=None):
     command = f"model/fhrx_ref.py cases --seed {args.seed}"
     for name, build in CASES.items():
         rng = random.Random(f"{args.seed}:{name}")
-        beats, tiles, malformed = write_case(name, build(rng), args.out, command)
-        print(f"{name}: {beats} beats, {tiles} tiles, {malformed} malformed")
+        beats, tiles, malformed, discarded = write_case(name, build(rng), args.out, command)
+        print(f"{name}: {beats} beats, {tiles} tiles, {malformed} malformed, {discarded} discarded")
     return 0
 
 
