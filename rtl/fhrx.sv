@@ -11,7 +11,7 @@ module fhrx #(
     output logic          s_axis_tready,
     input  logic [255:0]  s_axis_tdata,
     input  logic          s_axis_tlast,
-    input  logic [25:0]   s_axis_tuser,
+    input  logic [26:0]   s_axis_tuser,
 
     output logic          det_tile_ready,
     output logic [25:0]   det_tile_tag,
@@ -69,6 +69,7 @@ module fhrx #(
     logic [9:0]           sec_end_records;
     logic [1:0]           sat_event;
     logic                 malformed_event;
+    logic                 discard_event;
 
     logic [1:0][383:0]    write_data;
     logic [1:0][7:0]      write_addr;
@@ -93,7 +94,8 @@ module fhrx #(
     logic [31:0]          stall_count;
     logic [31:0]          malformed_count;
     logic [31:0]          section_count;
-    logic [3:0]           clear_request;
+    logic [31:0]          discard_count;
+    logic [4:0]           clear_request;
 
     // Chains are stitched after placement.
     assign scan_out = '0;
@@ -141,7 +143,8 @@ module fhrx #(
         .sec_end_half    (sec_end_half),
         .sec_end_records (sec_end_records),
         .sat_event       (sat_event),
-        .malformed_event (malformed_event)
+        .malformed_event (malformed_event),
+        .discard_event   (discard_event)
     );
 
     // bank writes
@@ -241,11 +244,13 @@ module fhrx #(
         .stall_event     (stall_event),
         .malformed_event (malformed_event),
         .section_event   (section_event),
+        .discard_event   (discard_event),
         .clear_request   (clear_request),
         .sat_count       (sat_count),
         .stall_count     (stall_count),
         .malformed_count (malformed_count),
-        .section_count   (section_count)
+        .section_count   (section_count),
+        .discard_count   (discard_count)
     );
 
     fhrx_regs #(
@@ -276,6 +281,7 @@ module fhrx #(
         .stall_count     (stall_count),
         .malformed_count (malformed_count),
         .section_count   (section_count),
+        .discard_count   (discard_count),
         .half_state      (half_state),
         .clear_request   (clear_request)
     );

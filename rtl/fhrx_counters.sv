@@ -9,23 +9,26 @@ module fhrx_counters (
     input  logic         stall_event,
     input  logic         malformed_event,
     input  logic [1:0]   section_event,
-    input  logic [3:0]   clear_request,
+    input  logic         discard_event,
+    input  logic [4:0]   clear_request,
 
     output logic [31:0]  sat_count,
     output logic [31:0]  stall_count,
     output logic [31:0]  malformed_count,
-    output logic [31:0]  section_count
+    output logic [31:0]  section_count,
+    output logic [31:0]  discard_count
 );
 
     logic [1:0]  sat_seen;
     logic        stall_seen;
     logic        malformed_seen;
     logic [1:0]  section_seen;
-    logic [3:0]  clear_sample;
-    logic [3:0]  clear_hold;
-    logic [3:0]  clear;
+    logic        discard_seen;
+    logic [4:0]  clear_sample;
+    logic [4:0]  clear_hold;
+    logic [4:0]  clear;
 
-    logic [3:0]  near_full;
+    logic [4:0]  near_full;
 
     // Saturation uses a flag registered from the previous count, to keep the
     // clamp off the 32-bit add. When that count was 0xFFFFFFF0 or more, only
@@ -47,19 +50,21 @@ module fhrx_counters (
             stall_seen <= 1'b0;
             malformed_seen <= 1'b0;
             section_seen <= 2'b00;
+            discard_seen <= 1'b0;
         end else begin
             sat_seen <= sat_event;
             stall_seen <= stall_event;
             malformed_seen <= malformed_event;
             section_seen <= section_event;
+            discard_seen <= discard_event;
         end
     end
 
     // clear edge
     always_ff @(posedge clk) begin
         if (rst) begin
-            clear_sample <= 4'b0000;
-            clear_hold <= 4'b0000;
+            clear_sample <= 5'b00000;
+            clear_hold <= 5'b00000;
         end else begin
             clear_sample <= clear_request;
             clear_hold <= clear_sample;
@@ -74,6 +79,7 @@ module fhrx_counters (
         near_full[1] <= ~(rst | clear[1]) & (&stall_count[31:4]);
         near_full[2] <= ~(rst | clear[2]) & (&malformed_count[31:4]);
         near_full[3] <= ~(rst | clear[3]) & (&section_count[31:4]);
+        near_full[4] <= ~(rst | clear[4]) & (&discard_count[31:4]);
     end
 
     // counters, saturating
@@ -106,6 +112,14 @@ module fhrx_counters (
             section_count <= '0;
         end else begin
             section_count <= saturating_add(section_count, 2'(section_seen[0]) + 2'(section_seen[1]), near_full[3]);
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (rst || clear[4]) begin
+            discard_count <= '0;
+        end else begin
+            discard_count <= saturating_add(discard_count, {1'b0, discard_seen}, near_full[4]);
         end
     end
 

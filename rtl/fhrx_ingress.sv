@@ -1,12 +1,13 @@
 // Stream ingress and section framer
 //
 // A two-entry skid buffer takes the stream, so s_axis_tready comes from a flop.
-// The framer binds a section to a free tile half on its first mask beat, sends
-// both mask beats to the mask table and the half's bitmap, and forwards the
-// payload beats to the window while it counts them against the length that the
-// masks give. A malformed section holds the input until none of its records is
-// left in the front end, then flushes the cursor and join queue and reports the
-// abort.
+// The framer waits for a beat with the section-start bit, discarding any other,
+// binds the section to a free tile half on that beat, sends both mask beats to
+// the mask table and the half's bitmap, and forwards the payload beats to the
+// window while it counts them against the length that the masks give. A start
+// beat ends whatever section is still open. A malformed section holds the input
+// until none of its records is left in the front end, then flushes the cursor
+// and join queue and reports the abort.
 module fhrx_ingress (
     input  logic                 clk,
     input  logic                 rst,
@@ -16,7 +17,7 @@ module fhrx_ingress (
     output logic                 s_axis_tready,
     input  logic [255:0]         s_axis_tdata,
     input  logic                 s_axis_tlast,
-    input  logic [25:0]          s_axis_tuser,
+    input  logic [26:0]          s_axis_tuser,
 
     output logic                 bind_req,
     output logic [25:0]          bind_tag,
@@ -40,24 +41,26 @@ module fhrx_ingress (
     input  logic                 window_open,
     input  logic [9:0]           window_records,
     input  logic                 pipeline_busy,
+    output logic                 section_end,
 
     output logic                 flush,
     output logic                 sec_end_valid,
     output logic                 sec_end_ok,
     output logic                 sec_end_half,
     output logic [9:0]           sec_end_records,
-    output logic                 malformed_event
+    output logic                 malformed_event,
+    output logic                 discard_event
 );
 
     // skid buffer
     logic         head_valid;
     logic [255:0] head_data;
     logic         head_last;
-    logic [25:0]  head_user;
+    logic [26:0]  head_user;
     logic         skid_valid;
     logic [255:0] skid_data;
     logic         skid_last;
-    logic [25:0]  skid_user;
+    logic [26:0]  skid_user;
     logic         accept;
     logic         take;
     logic         head_load;
@@ -131,11 +134,17 @@ module fhrx_ingress (
     logic [9:0]   records;
     logic         forwarded;
 
+    // A start beat is taken only as mask beat 0, so it waits in the head flop
+    // while an open section drains.
+    logic head_start;
+
+    assign head_start = head_user[26];
+
     always_comb begin
         case (state)
-            MASK0: take = head_valid & free_valid & table_ready;
-            MASK1: take = head_valid & ~window_open;
-            PAYLOAD: take = head_valid & (section_empty | beat_ready);
+            MASK0: take = head_valid & (~head_start | (free_valid & table_ready));
+            MASK1: take = head_valid & ~head_start & ~window_open;
+            PAYLOAD: take = head_valid & ~head_start & (section_empty | beat_ready);
             default: take = 1'b0;
         endcase
     end
@@ -148,12 +157,16 @@ module fhrx_ingress (
     // verdicts
     logic head_zero;
     logic beat_last_taken;
+    logic start_taken;
+    logic aborted;
     logic finish_ok;
     logic drained;
     logic finish_bad;
 
     assign head_zero = head_data == 256'd0;
     assign beat_last_taken = take & head_last;
+    assign start_taken = take & head_start;
+    assign aborted = head_valid & head_start & ((state == MASK1) | (state == PAYLOAD));
     assign drained = ~window_open & ~pipeline_busy & table_free[~section_buffer];
     assign finish_bad = (state == DRAIN) & drained;
 
@@ -172,19 +185,23 @@ module fhrx_ingress (
         end else begin
             case (state)
                 MASK0: begin
-                    if (take) begin
+                    if (start_taken) begin
                         state <= head_last ? DRAIN : MASK1;
                     end
                 end
                 MASK1: begin
-                    if (take && !head_last) begin
+                    if (aborted) begin
+                        state <= DRAIN;
+                    end else if (take && !head_last) begin
                         state <= PAYLOAD;
                     end else if (take) begin
                         state <= finish_ok ? MASK0 : DRAIN;
                     end
                 end
                 PAYLOAD: begin
-                    if (beat_last_taken && !section_empty && !records_known) begin
+                    if (aborted) begin
+                        state <= DRAIN;
+                    end else if (beat_last_taken && !section_empty && !records_known) begin
                         state <= CHECK;
                     end else if (beat_last_taken) begin
                         state <= finish_ok ? MASK0 : DRAIN;
@@ -219,7 +236,7 @@ module fhrx_ingress (
 
     // section registers
     always_ff @(posedge clk) begin
-        if (state == MASK0 && take) begin
+        if (state == MASK0 && start_taken) begin
             section_half <= free_half;
             section_buffer <= table_buffer;
             first_zero <= head_zero;
@@ -231,7 +248,7 @@ module fhrx_ingress (
             last_index <= beat_index;
         end
         if (take) begin
-            if (state == MASK0) begin
+            if (state == MASK0 && head_start) begin
                 beat_index <= 10'd1;
             end else if (beat_index != 10'h3ff) begin
                 beat_index <= beat_index + 10'd1;
@@ -249,7 +266,7 @@ module fhrx_ingress (
             forwarded <= 1'b0;
         end else begin
             counts_pending <= (state == MASK1) & take;
-            if (state == MASK0 && take) begin
+            if (state == MASK0 && start_taken) begin
                 records_known <= 1'b0;
                 forwarded <= 1'b0;
             end else begin
@@ -264,9 +281,11 @@ module fhrx_ingress (
         if (rst) begin
             sec_end_valid <= 1'b0;
             malformed_event <= 1'b0;
+            discard_event <= 1'b0;
         end else begin
             sec_end_valid <= finish_ok | finish_bad;
             malformed_event <= finish_bad;
+            discard_event <= (state == MASK0) & take & ~head_start;
         end
     end
 
@@ -285,9 +304,9 @@ module fhrx_ingress (
     end
 
     // outputs
-    assign bind_req = (state == MASK0) & take;
-    assign bind_tag = head_user;
-    assign mask_wr_valid = take & ((state == MASK0) | (state == MASK1));
+    assign bind_req = (state == MASK0) & start_taken;
+    assign bind_tag = head_user[25:0];
+    assign mask_wr_valid = ((state == MASK0) & start_taken) | ((state == MASK1) & take);
     assign mask_wr_beat = state == MASK1;
     assign mask_wr_half = (state == MASK0) ? free_half : section_half;
     assign mask_wr_data = head_data;
@@ -296,5 +315,6 @@ module fhrx_ingress (
     assign beat_last = head_last;
     assign section_records = records;
     assign flush = finish_bad;
+    assign section_end = (state == PAYLOAD) & aborted;
 
 endmodule

@@ -32,8 +32,9 @@ module fhrx_regs #(
     input  logic [31:0]  stall_count,
     input  logic [31:0]  malformed_count,
     input  logic [31:0]  section_count,
+    input  logic [31:0]  discard_count,
     input  logic [3:0]   half_state,
-    output logic [3:0]   clear_request
+    output logic [4:0]   clear_request
 );
 
     localparam logic [31:0] BLOCK_ID = 32'h4648_5258;
@@ -46,6 +47,7 @@ module fhrx_regs #(
     localparam logic [9:0] STALL_WORD     = 10'h005;
     localparam logic [9:0] MALFORMED_WORD = 10'h006;
     localparam logic [9:0] SECTION_WORD   = 10'h007;
+    localparam logic [9:0] DISCARD_WORD   = 10'h008;
 
     localparam logic [1:0] OKAY   = 2'b00;
     localparam logic [1:0] SLVERR = 2'b10;
@@ -56,7 +58,7 @@ module fhrx_regs #(
     logic         write_start;
     logic         write_pending;
     logic         write_mapped;
-    logic [3:0]   write_clear;
+    logic [4:0]   write_clear;
     logic         write_address_next;
     logic         write_data_next;
 
@@ -93,14 +95,15 @@ module fhrx_regs #(
     assign write_start = write_address_held & write_data_held & ~write_pending & ~s_axil_bvalid;
 
     always_comb begin
-        write_clear = 4'b0000;
+        write_clear = 5'b00000;
         write_mapped = 1'b1;
         case (write_word)
-            ID_WORD, GEOMETRY_WORD, STATUS_WORD: write_clear = 4'b0000;
-            SAT_WORD: write_clear = 4'b0001;
-            STALL_WORD: write_clear = 4'b0010;
-            MALFORMED_WORD: write_clear = 4'b0100;
-            SECTION_WORD: write_clear = 4'b1000;
+            ID_WORD, GEOMETRY_WORD, STATUS_WORD: write_clear = 5'b00000;
+            SAT_WORD: write_clear = 5'b00001;
+            STALL_WORD: write_clear = 5'b00010;
+            MALFORMED_WORD: write_clear = 5'b00100;
+            SECTION_WORD: write_clear = 5'b01000;
+            DISCARD_WORD: write_clear = 5'b10000;
             default: write_mapped = 1'b0;
         endcase
     end
@@ -108,10 +111,10 @@ module fhrx_regs #(
     always_ff @(posedge clk) begin
         if (rst) begin
             write_pending <= 1'b0;
-            clear_request <= 4'b0000;
+            clear_request <= 5'b00000;
         end else begin
             write_pending <= write_start;
-            clear_request <= write_start ? write_clear : 4'b0000;
+            clear_request <= write_start ? write_clear : 5'b00000;
         end
     end
 
@@ -163,6 +166,7 @@ module fhrx_regs #(
             STALL_WORD: read_value = stall_count;
             MALFORMED_WORD: read_value = malformed_count;
             SECTION_WORD: read_value = section_count;
+            DISCARD_WORD: read_value = discard_count;
             default: begin
                 read_value = '0;
                 read_mapped = 1'b0;

@@ -10,7 +10,7 @@ module fhrx_unpack (
     output logic                  s_axis_tready,
     input  logic [255:0]          s_axis_tdata,
     input  logic                  s_axis_tlast,
-    input  logic [25:0]           s_axis_tuser,
+    input  logic [26:0]           s_axis_tuser,
 
     // binding
     output logic                  bind_req,
@@ -38,7 +38,8 @@ module fhrx_unpack (
     output logic                  sec_end_half,
     output logic [9:0]            sec_end_records,
     output logic [1:0]            sat_event,
-    output logic                  malformed_event
+    output logic                  malformed_event,
+    output logic                  discard_event
 );
 
     // ingress to mask table
@@ -56,6 +57,7 @@ module fhrx_unpack (
     logic         window_open;
     logic [9:0]   window_records;
     logic         pipeline_busy;
+    logic         section_end;
     logic         flush;
 
     // mask table to prefix and cursor
@@ -125,12 +127,14 @@ module fhrx_unpack (
         .window_open     (window_open),
         .window_records  (window_records),
         .pipeline_busy   (pipeline_busy),
+        .section_end     (section_end),
         .flush           (flush),
         .sec_end_valid   (sec_end_valid),
         .sec_end_ok      (sec_end_ok),
         .sec_end_half    (sec_end_half),
         .sec_end_records (sec_end_records),
-        .malformed_event (malformed_event)
+        .malformed_event (malformed_event),
+        .discard_event   (discard_event)
     );
 
     fhrx_mask_table u_mask_table (
@@ -218,6 +222,7 @@ module fhrx_unpack (
         .beat_last       (beat_last),
         .beat_ready      (beat_ready),
         .section_records (section_records),
+        .section_end     (section_end),
         .open            (window_open),
         .closed_records  (window_records),
         .record_valid    (record_valid),

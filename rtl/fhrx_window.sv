@@ -5,7 +5,8 @@
 // records, 14 lanes from the offset, go through 8:1 lane muxes into the rotator
 // register, and the slots they leave behind are freed. The window stops at the
 // section's record count, drops the padding and any overlong tail, and starts
-// again at lane 0 for the next section.
+// again at lane 0 for the next section. A section that a start beat cut ends
+// on section_end, which closes the window as tlast would.
 module fhrx_window (
     input  logic                  clk,
     input  logic                  rst,
@@ -15,6 +16,7 @@ module fhrx_window (
     input  logic                  beat_last,
     output logic                  beat_ready,
     input  logic [9:0]            section_records,
+    input  logic                  section_end,
     output logic                  open,
     output logic [9:0]            closed_records,
     output logic [1:0]            record_valid,
@@ -113,6 +115,7 @@ module fhrx_window (
     logic       all_out;
     logic       truncated;
     logic       last_now;
+    logic       end_now;
     logic       close;
 
     assign lane_sum = {2'b00, offset} + (extract[1] ? 5'd14 : (extract[0] ? 5'd7 : 5'd0));
@@ -125,8 +128,11 @@ module fhrx_window (
     assign records_sum = records_done + {8'd0, extract_count};
     assign all_out = open & ~discard & (records_sum == section_records);
     assign truncated = open & ~discard & last_seen & (lanes < 5'd7);
-    assign last_now = last_seen | (beat_valid & beat_ready & beat_last);
-    assign close = (all_out & last_now) | truncated | (beat_drop & beat_last);
+    // The aborting start beat never enters the window, so its end counts as
+    // a last beat seen. Before the first payload beat nothing is open.
+    assign end_now = open & section_end;
+    assign last_now = last_seen | (beat_valid & beat_ready & beat_last) | end_now;
+    assign close = (all_out & last_now) | truncated | (beat_drop & beat_last) | (discard & end_now);
 
     always_ff @(posedge clk) begin
         if (rst || close) begin
@@ -145,7 +151,7 @@ module fhrx_window (
             offset <= 3'd0;
         end else begin
             open <= open | beat_write;
-            last_seen <= last_seen | (beat_write & beat_last);
+            last_seen <= last_seen | (beat_write & beat_last) | end_now;
             records_done <= records_sum;
             read_slot <= read_slot_next;
             slot_count <= slot_count - slots_freed + {1'b0, beat_write};
