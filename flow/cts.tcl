@@ -274,7 +274,7 @@ set count_before_hold [llength [$block getInsts]]
 # The kit's delay cells are closed to other repairs but carry more delay per
 # area than buffers, so hold repair may use them.
 unset_dont_use {HB*_ASAP7_75t_L}
-repair_timing -hold -hold_margin 10
+repair_timing -hold -hold_margin $hold_margin
 set_dont_use {HB*_ASAP7_75t_L}
 set hold_area [expr {[cell_area] - $area_before_hold}]
 set hold_count [expr {[llength [$block getInsts]] - $count_before_hold}]

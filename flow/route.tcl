@@ -31,7 +31,7 @@ with_scan_enable_switching {
 }
 repair_timing -setup -setup_margin 0
 unset_dont_use {HB*_ASAP7_75t_L}
-repair_timing -hold -hold_margin 10
+repair_timing -hold -hold_margin $hold_margin
 set_dont_use {HB*_ASAP7_75t_L}
 detailed_placement
 check_placement
@@ -59,13 +59,12 @@ puts "route: $antenna_count antenna violations on global routes"
 detailed_route -output_drc $reports_dir/5_2_route_drc.rpt -verbose 1
 
 # repair on extracted wires
-# Hold is held to its 10 ps margin on extracted wires too, with the delay
+# Hold is held to its margin on extracted wires too, with the delay
 # cells open as at the clock tree, and each round of repair is routed again.
 unset_dont_use {HB*_ASAP7_75t_L}
+source tools/routed_repair.tcl
 with_scan_enable_switching {
-    repair_routed_timing -hold_margin 10 \
-        -extract_args [list -ext_model_file $kit_dir/rcx_patterns.rules] \
-        -design_args [list -slew_margin $slew_margin -cap_margin $cap_margin]
+    repair_on_extracted_wires $hold_margin $slew_margin $cap_margin $kit_dir/rcx_patterns.rules
 }
 set_dont_use {HB*_ASAP7_75t_L}
 

@@ -124,10 +124,17 @@ set pad_left 1
 set pad_right 1
 
 # repair
-# Data slew is repaired to 90 ps, a quarter inside the 120 ps limit, so that
-# a later stepping with a 90 ps limit needs few changes.
-set slew_margin 25
+# Data slew is repaired to 86 ps, 28% inside the 120 ps limit, so that a later
+# stepping with a 90 ps limit needs few changes. Routing added up to 12 ps to
+# the placed estimate of 90 ps that a 25% margin gave.
+set slew_margin 28
 set cap_margin 10
+
+# Hold is repaired to 11 ps beyond the 5 ps uncertainty. The stepping needs
+# 10 ps at the sign-off, whose extraction read the worst hold 0.5 ps below the
+# flow's when the flow aimed at 10 ps. Each further picosecond costs about
+# 1,400 hold cells.
+set hold_margin 11
 
 # scan_en under repair
 # The place-and-route tool's timer gives a net under case analysis no driver
