@@ -102,7 +102,7 @@ $(RESULTS)/4_cts.sum: $(RESULTS)/3_place.sum flow/cts.tcl $(SETTINGS) $(CONSTRAI
 $(RESULTS)/4_cts.odb: $(RESULTS)/4_cts.sum
 	$(call stage,flow/cts.tcl)
 
-$(RESULTS)/5_route.sum: $(RESULTS)/4_cts.sum flow/route.tcl $(SETTINGS) $(CONSTRAINTS) FORCE | $(RESULTS)/4_cts.odb
+$(RESULTS)/5_route.sum: $(RESULTS)/4_cts.sum flow/route.tcl tools/routed_repair.tcl $(SETTINGS) $(CONSTRAINTS) FORCE | $(RESULTS)/4_cts.odb
 	$(stamp)
 
 $(RESULTS)/5_route.odb: $(RESULTS)/5_route.sum
@@ -137,46 +137,6 @@ gds: $(RESULTS)/6_final.gds $(REPORTS)/6_final.png
 
 .PHONY: gds
 
-# hand-off views
-# The views read the routed layout as it stands and never run the flow. Its
-# files are named by their absolute paths, which no rule builds, so make only
-# compares dates with them and stops if one is missing.
-VIEWS := $(RESULTS)/views
-VIEW_CORNERS := ss tt ff
-LAYOUT := $(abspath $(RESULTS))/6_final
-VIEW_FILES := $(addprefix $(VIEWS)/fhrx,.gds .lef .v _func.sdc _shift.sdc \
-	$(foreach corner,$(VIEW_CORNERS),_$(corner).lib _$(corner).spef))
-
-# $(call view,NAME): one session of the place-and-route tool for the abstract or a corner
-define view
-	@mkdir -p $(VIEWS) $(LOGS)
-	@echo "views: $(1)"
-	@VIEW=$(1) $(PNR) flow/views.tcl > $(LOGS)/views_$(1).log 2>&1 \
-		|| { tail -40 $(LOGS)/views_$(1).log; exit 1; }
-endef
-
-views: $(VIEW_FILES)
-
-$(VIEWS)/fhrx.gds: $(LAYOUT).gds
-	@mkdir -p $(@D)
-	cp $< $@
-
-$(VIEWS)/fhrx.v: $(LAYOUT).v
-	@mkdir -p $(@D)
-	cp $< $@
-
-$(VIEWS)/fhrx_%.sdc: constraints/fhrx_%.sdc
-	@mkdir -p $(@D)
-	cp $< $@
-
-$(VIEWS)/fhrx.lef: $(LAYOUT).odb flow/views.tcl flow/settings.tcl
-	$(call view,abstract)
-
-$(VIEWS)/fhrx_%.lib $(VIEWS)/fhrx_%.spef: $(LAYOUT).odb flow/views.tcl flow/settings.tcl $(CONSTRAINTS)
-	$(call view,$*)
-
-.PHONY: views
-
 # B0 ECO
 # The ECO works on the signed-off A0 layout and never rebuilds it: the base
 # files are named by their absolute paths, which no rule builds. Its results
@@ -189,7 +149,7 @@ ECO_INPUTS := eco/b0/eco.tcl eco/b0/fhrx_func.sdc eco/b0/fhrx_shift.sdc $(CONSTR
 $(ECO_RESULTS)/7_eco.odb: $(ECO_BASE).odb $(ECO_INPUTS)
 	@mkdir -p $(ECO_RESULTS)/logs
 	@echo "eco: B0"
-	RESULTS_DIR=$(ECO_RESULTS) $(PNR) eco/b0/eco.tcl > $(ECO_RESULTS)/logs/7_eco.log 2>&1 \
+	BASE_DIR=$(RESULTS) RESULTS_DIR=$(ECO_RESULTS) $(PNR) eco/b0/eco.tcl > $(ECO_RESULTS)/logs/7_eco.log 2>&1 \
 		|| { tail -40 $(ECO_RESULTS)/logs/7_eco.log; exit 1; }
 	@cat $(ECO_RESULTS)/reports/7_eco.txt
 
@@ -205,6 +165,133 @@ eco-gds: $(ECO_RESULTS)/7_eco.gds
 
 .PHONY: eco eco-gds
 # end of B0 ECO
+
+# hand-off views
+# A0's views come from the signed-off layout and B0's from the ECO, each in a
+# folder of its own with the same file names. The layouts are named by their
+# absolute paths, which no rule builds, so make only compares dates with them
+# and stops if one is missing.
+VIEW_CORNERS := ss tt ff
+VIEW_MODES := func shift
+VIEWS_A0 := $(RESULTS)/views
+VIEWS_B0 := $(ECO_RESULTS)/views
+
+# $(call view_files,FOLDER)
+view_files = $(addprefix $(1)/fhrx,.gds .lef .v \
+	$(foreach corner,$(VIEW_CORNERS),_$(corner).lib _$(corner).spef $(foreach mode,$(VIEW_MODES),_$(mode)_$(corner).sdc)))
+
+# The parasitics come from OpenROAD's extraction, as the sign-off's do. The
+# router's own extraction reads about 12% more capacitance, which put A0's
+# worst setup at SS 7 ps below the sign-off's.
+EXTRACT = openroad -threads $(THREADS) -no_splash -exit
+STA = sta -threads $(THREADS) -no_splash -exit
+
+# $(call view_session,LOG,TOOL,SCRIPT,VARIABLES): one session with its own log
+define view_session
+	@mkdir -p $(@D) $(dir $(1))
+	@echo "views: $@"
+	@start=$$(date +%s); \
+	$(4) $(2) $(3) > $(1) 2>&1 || { tail -40 $(1); exit 1; }; \
+	echo "views: $@ in $$(( $$(date +%s) - start )) s"
+endef
+
+# $(call views,STEPPING,FOLDER,LAYOUT,FUNC_SDCS,SHIFT_SDCS,LIBRARY,LOGS)
+# The first SDC of each mode is read, and the others are files that it sources.
+define views
+# A GDS older than its DEF is of an earlier layout.
+$(2)/fhrx.gds: $(3).gds $(3).def
+	@if [ $(3).gds -ot $(3).def ]; then echo "views: $(3).gds is older than its DEF"; exit 1; fi
+	@mkdir -p $$(@D)
+	cp $(3).gds $$@
+
+$(2)/fhrx.v: $(3).v
+	@mkdir -p $$(@D)
+	cp $$< $$@
+
+$(2)/fhrx.lef: $(3).odb flow/views.tcl flow/settings.tcl
+	$$(call view_session,$(7)/views_abstract.log,$$(PNR),flow/views.tcl,\
+		VIEW=abstract VIEW_DATABASE=$(3).odb VIEW_DIR=$(2))
+
+$(foreach corner,$(VIEW_CORNERS),$(2)/fhrx_$(corner).spef) &: $(3).def flow/views_extract.tcl flow/settings.tcl
+	$$(call view_session,$(7)/views_extract.log,$$(EXTRACT),flow/views_extract.tcl,\
+		VIEW_DEF=$(3).def VIEW_DIR=$(2) VIEW_CORNERS="$(VIEW_CORNERS)")
+
+$(2)/fhrx_func_%.sdc: $(3).odb $(2)/fhrx_%.spef $(4) flow/views_sdc.tcl flow/settings.tcl
+	$$(call view_session,$(7)/views_func_$$*.log,$$(PNR),flow/views_sdc.tcl,\
+		VIEW_STEPPING=$(1) VIEW_MODE=func VIEW_CORNER=$$* VIEW_SDC=$(firstword $(4)) \
+		VIEW_DATABASE=$(3).odb VIEW_DIR=$(2))
+
+$(2)/fhrx_shift_%.sdc: $(3).odb $(2)/fhrx_%.spef $(5) flow/views_sdc.tcl flow/settings.tcl
+	$$(call view_session,$(7)/views_shift_$$*.log,$$(PNR),flow/views_sdc.tcl,\
+		VIEW_STEPPING=$(1) VIEW_MODE=shift VIEW_CORNER=$$* VIEW_SDC=$(firstword $(5)) \
+		VIEW_DATABASE=$(3).odb VIEW_DIR=$(2))
+
+$(2)/fhrx_%.lib: $(3).odb $(2)/fhrx_%.spef $(2)/fhrx_func_%.sdc flow/views.tcl flow/settings.tcl
+	$$(call view_session,$(7)/views_model_$$*.log,$$(PNR),flow/views.tcl,\
+		VIEW=model VIEW_CORNER=$$* VIEW_LIBRARY=$(strip $(6)) VIEW_DATABASE=$(3).odb VIEW_DIR=$(2))
+endef
+
+$(eval $(call views,A0,$(VIEWS_A0),$(abspath $(RESULTS))/6_final,\
+	constraints/fhrx_func.sdc,constraints/fhrx_shift.sdc,fhrx,$(LOGS)))
+$(eval $(call views,B0,$(VIEWS_B0),$(abspath $(ECO_RESULTS))/7_eco,\
+	eco/b0/fhrx_func.sdc constraints/fhrx_func.sdc,eco/b0/fhrx_shift.sdc constraints/fhrx_shift.sdc,\
+	fhrx_b0,$(ECO_RESULTS)/logs))
+
+views-a0: $(call view_files,$(VIEWS_A0))
+views-b0: $(call view_files,$(VIEWS_B0))
+views: views-a0 views-b0
+
+# Each corner and mode of the views is timed by OpenSTA alone and compared
+# with the sign-off's worst slacks of the same layout.
+VIEWS_TOLERANCE_PS := 5
+VIEWS_CHECK = $(PYTHON) checks/views_check.py --sta "$(STA)" --tolerance-ps $(VIEWS_TOLERANCE_PS) --jobs 3
+
+views-check-a0: views-a0
+	$(VIEWS_CHECK) --stepping A0 --views $(VIEWS_A0) --layout $(RESULTS)/6_final.def \
+		--report $(BUILD)/signoff/fhrx/report.json --out $(RESULTS)/views_check
+
+views-check-b0: views-b0
+	$(VIEWS_CHECK) --stepping B0 --views $(VIEWS_B0) --layout $(ECO_RESULTS)/7_eco.def \
+		--report $(BUILD)/signoff/fhrx-b0/report.json --out $(ECO_RESULTS)/views_check
+
+views-check: views-check-a0 views-check-b0
+
+# The check must fail on A0's views with the ingress budget 100 ps later, with
+# a view missing, with a sign-off figure that is not a number, and with a
+# netlist cut short, from which the timer gives no figure.
+VIEWS_BAD := $(BUILD)/views_bad
+
+views-check-selftest: views-a0
+	@rm -rf $(VIEWS_BAD) && mkdir -p $(VIEWS_BAD)/views $(VIEWS_BAD)/views_cut
+	@for file in $(abspath $(call view_files,$(VIEWS_A0))); do \
+		ln -s $$file $(VIEWS_BAD)/views/; ln -s $$file $(VIEWS_BAD)/views_cut/; done
+	@rm $(VIEWS_BAD)/views/fhrx_func_ss.sdc $(VIEWS_BAD)/views/fhrx_tt.spef $(VIEWS_BAD)/views_cut/fhrx.v
+	@head -c 100000 $(VIEWS_A0)/fhrx.v > $(VIEWS_BAD)/views_cut/fhrx.v
+	@awk '/^set_input_delay/ && /s_axis_tvalid/ { for (i = 1; i < NF; i++) if ($$i == "-max") $$(i + 1) += 100 } { print }' \
+		$(VIEWS_A0)/fhrx_func_ss.sdc > $(VIEWS_BAD)/views/fhrx_func_ss.sdc
+	@cmp -s $(VIEWS_A0)/fhrx_func_ss.sdc $(VIEWS_BAD)/views/fhrx_func_ss.sdc \
+		&& { echo "views check self-test: no budget was changed"; exit 1; } || true
+	@sed 's/"hold_slack_shift_FF_ns": [-0-9][-0-9.e]*/"hold_slack_shift_FF_ns": "pending"/' \
+		$(BUILD)/signoff/fhrx/report.json > $(VIEWS_BAD)/report.json
+	@if $(VIEWS_CHECK) --stepping A0 --views $(VIEWS_BAD)/views --layout $(RESULTS)/6_final.def \
+			--report $(VIEWS_BAD)/report.json --out $(VIEWS_BAD)/check --corners "ss tt" --modes func \
+			> $(VIEWS_BAD)/check.txt 2>&1; then \
+		cat $(VIEWS_BAD)/check.txt; echo "views check passed bad views"; exit 1; fi
+	@if $(VIEWS_CHECK) --stepping A0 --views $(VIEWS_BAD)/views --layout $(RESULTS)/6_final.def \
+			--report $(VIEWS_BAD)/report.json --out $(VIEWS_BAD)/check_figure --corners ff --modes shift \
+			>> $(VIEWS_BAD)/check.txt 2>&1; then \
+		cat $(VIEWS_BAD)/check.txt; echo "views check passed a sign-off figure that is not a number"; exit 1; fi
+	@if $(VIEWS_CHECK) --stepping A0 --views $(VIEWS_BAD)/views_cut --layout $(RESULTS)/6_final.def \
+			--report $(BUILD)/signoff/fhrx/report.json --out $(VIEWS_BAD)/check_cut --corners ff --modes func \
+			>> $(VIEWS_BAD)/check.txt 2>&1; then \
+		cat $(VIEWS_BAD)/check.txt; echo "views check passed a netlist cut short"; exit 1; fi
+	@for miss in "func SS setup: views" "func TT: missing view" "shift FF: sign-off figure" "func FF setup: no worst slack"; do \
+		grep -q "^FAIL A0 $$miss" $(VIEWS_BAD)/check.txt \
+			|| { cat $(VIEWS_BAD)/check.txt; echo "views check missed: $$miss"; exit 1; }; done
+	@grep "^FAIL" $(VIEWS_BAD)/check.txt
+	@echo "views check fails a moved budget, a missing view, a sign-off figure that is not a number and a timer without figures"
+
+.PHONY: views views-a0 views-b0 views-check views-check-a0 views-check-b0 views-check-selftest
 
 # floorplan and scan targets on a placed layout
 CHECK_FLOORPLAN = $(PYTHON) flow/check_floorplan.py --settings flow/settings.tcl
