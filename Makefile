@@ -143,7 +143,7 @@ gds: $(RESULTS)/6_final.gds $(REPORTS)/6_final.png
 # stay in their own folder.
 ECO_RESULTS := $(BUILD)/fhrx_b0
 ECO_BASE := $(abspath $(RESULTS))/6_final
-ECO_INPUTS := eco/b0/eco.tcl eco/b0/fhrx_func.sdc eco/b0/fhrx_shift.sdc $(CONSTRAINTS) \
+ECO_INPUTS := eco/b0/eco.tcl tools/timing_extract.tcl eco/b0/fhrx_func.sdc eco/b0/fhrx_shift.sdc $(CONSTRAINTS) \
 	constraints/fhrx_shift.sdc flow/settings.tcl flow/scenes.tcl
 
 $(ECO_RESULTS)/7_eco.odb: $(ECO_BASE).odb $(ECO_INPUTS)
@@ -153,7 +153,7 @@ $(ECO_RESULTS)/7_eco.odb: $(ECO_BASE).odb $(ECO_INPUTS)
 		|| { tail -40 $(ECO_RESULTS)/logs/7_eco.log; exit 1; }
 	@cat $(ECO_RESULTS)/reports/7_eco.txt
 
-$(ECO_RESULTS)/7_eco.def $(ECO_RESULTS)/7_eco.v: $(ECO_RESULTS)/7_eco.odb
+$(ECO_RESULTS)/7_eco.def $(ECO_RESULTS)/7_eco.v $(ECO_RESULTS)/7_eco.spef: $(ECO_RESULTS)/7_eco.odb
 
 $(ECO_RESULTS)/7_eco.gds: $(ECO_RESULTS)/7_eco.def flow/merge_gds.py
 	klayout -zz -r flow/merge_gds.py -rd def_file=$< -rd gds_file=$@ > $(ECO_RESULTS)/logs/7_eco_gds.log 2>&1 \
@@ -337,13 +337,19 @@ model:
 
 # The whole sign-off: the flow to GDS, the sign-off command, the project's own
 # checks of the targets that the command does not measure, then the B0 ECO on
-# the signed-off layout and its own sign-off.
+# the signed-off layout, its own sign-off and own checks, and the hand-off
+# views of both with their plain timing check. SIGNOFF_FLAGS passes --release
+# or --record to both sign-off runs.
+SIGNOFF_FLAGS ?=
+
 signoff: all
-	signoff run signoff/fhrx.toml
+	signoff run signoff/fhrx.toml $(SIGNOFF_FLAGS)
 	$(MAKE) own-checks
 	$(MAKE) eco-gds
-	signoff run signoff/fhrx-b0.toml --out $(BUILD)/signoff/fhrx-b0
-	$(MAKE) utilization hold-buffers vt-mix CHECK_DEF=$(BUILD)/fhrx_b0/7_eco.def
+	signoff run signoff/fhrx-b0.toml --out $(BUILD)/signoff/fhrx-b0 $(SIGNOFF_FLAGS)
+	$(MAKE) own-checks CHECK_DEF=$(ECO_RESULTS)/7_eco.def CHECK_SPEF=$(ECO_RESULTS)/7_eco.spef \
+		CHECKS_DIR=$(ECO_RESULTS)/checks
+	$(MAKE) views-check
 
 clean:
 	rm -rf $(RESULTS)

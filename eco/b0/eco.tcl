@@ -57,9 +57,10 @@ proc report_figures {title} {
     flush $report
 }
 
+source tools/timing_extract.tcl
 proc extract {} {
     global kit_dir
-    extract_parasitics -ext_model_file $kit_dir/rcx_patterns.rules -for_timing
+    extract_for_timing $kit_dir/rcx_patterns.rules
 }
 
 extract
@@ -230,4 +231,8 @@ flush $report
 extract
 report_figures "B0 layout on B0 constraints"
 close $report
+
+# parasitics for the own checks of the B0 layout
+extract_parasitics -ext_model_file $kit_dir/rcx_patterns.rules
+write_spef $results_dir/7_eco.spef
 puts "eco: done, $violations routing violations"
