@@ -310,7 +310,7 @@ module fhrx_ingress (
     assign mask_wr_beat = state == MASK1;
     assign mask_wr_half = (state == MASK0) ? free_half : section_half;
     assign mask_wr_data = head_data;
-    assign beat_valid = head_valid & (state == PAYLOAD) & ~section_empty;
+    assign beat_valid = head_valid & (state == PAYLOAD) & ~section_empty & ~head_start;
     assign beat_data = head_data;
     assign beat_last = head_last;
     assign section_records = records;
