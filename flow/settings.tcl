@@ -67,8 +67,9 @@ set target_utilization 0.52
 set growth_allowance 1.26
 set length_step 0.432
 
-# Set once the outline is frozen; empty sizes it from the netlist.
-set core_width {}
+# The outline is frozen at the RTL freeze's length, so later netlists keep the
+# die, the SRAM places and the pins. Empty sizes it from the netlist again.
+set core_width 436.32
 
 # twelve SRAMs: half, group and word from names such as u_bank_h0_g1_w2
 set sram_name_pattern {_h(\d+)_g(\d+)_w(\d+)}

@@ -109,9 +109,12 @@ set_global_routing_layer_adjustment $route_layer_min-$route_layer_max 0.25
 global_route -start_incremental
 
 # slew repair
-# A margin of 4% aims at 86.4 ps and leaves room for the wires that the
-# router lays around the new buffers.
-set slew_margin 4
+# The repair reads the extracted wires, which agree with the sign-off's within
+# about a picosecond, so it aims at 88.2 ps (2%). On the global routes'
+# estimate it found six misses that extraction did not show, and at 4% it
+# buffered a net whose new wire read 90.7 ps once routed.
+set slew_margin 2
+extract
 with_scan_enable_switching {
     repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 }
