@@ -3,9 +3,13 @@ Design review
 
 The plan was reviewed against the requirements before design work, by working
 concrete cases through it. A second reading of the plan and the requirements
-added cases 12 to 15. Each row gives the failing case, its severity, what was
-changed, and the test or run that covers it. Test names are runs of the
-testbench (``tb/``), model names are the Murphi models (``model/``).
+added cases 12 to 16, and a reading of the section-start change against the
+specification and the ingress RTL added cases 17 to 20. Each row gives the
+failing case, its severity, what was changed, and the test or run that covers
+it. Test names are runs of the testbench (``tb/``), model names are the Murphi
+models (``model/``). Every testbench run named here fails on at least one
+deliberately broken copy of the RTL, kept as a patch in ``tests/faults/`` that
+the sign-off plants.
 
 .. list-table::
    :header-rows: 1
@@ -135,3 +139,59 @@ testbench (``tb/``), model names are the Murphi models (``model/``).
        and its bitmap is written from its own mask beats. The mask table only
        feeds the cursor.
      - ``release``, model ``tile_ownership``
+   * - 16
+     - A core reset falls inside a section. The parser still holds the rest
+       of it, as AXI4-Stream requires, and the framer took the first beat
+       after the reset as mask beat 0. Two quiet payload beats then give an
+       empty tile with a meaningless tag, and other leftovers fill a half
+       with garbage. Dropping beats through the next ``tlast`` instead loses
+       a whole section when the reset fell between sections.
+     - serious
+     - ``s_axis_tuser`` bit 26 marks the first mask beat of every section.
+       After a core reset the framer discards beats up to the first one with
+       the bit set, and ``DISCARD_COUNT`` counts them.
+     - ``reset_core`` (two quiet beats held through the reset, a reset after
+       mask beat 0, a reset between sections with the start beat held)
+   * - 17
+     - Section A has 64 active beams, so its ``tlast`` is due on beat 57. It
+       is cut after beat 20 and B's start beat follows. The framer ends A,
+       but the window closes only on a forwarded beat with ``tlast``, so
+       ``s_axis_tready`` stays low and A's half stays filling.
+     - serious
+     - The framer gives the window an end of section, which closes it as
+       ``tlast`` would. A's whole records are written and the half is
+       drained and freed.
+     - ``malformed`` (start beats at payload beats 0, 1, 19, the middle,
+       the beat before the expected last one and the expected last one, with
+       the next two sections checked whole)
+   * - 18
+     - A start beat was honoured only where a payload beat was due. When A
+       is abandoned after mask beat 0, B's start beat is taken as A's second
+       mask beat and B's ``tlast`` lands on A's expected last beat, so a tile
+       with A's tag and B's data is presented and B is lost. A section
+       without ``tlast`` swallows the next one in the same way.
+     - serious
+     - A start beat ends whatever section is open, in every framer state,
+       and is taken as mask beat 0 of the next. Every discard ends at
+       ``tlast`` or just before a start beat.
+     - ``malformed`` (a start beat in place of mask beat 1, and after a
+       section whose ``tlast`` never came, also in one bank group)
+   * - 19
+     - A discard counter on ``clk_cfg`` reads ten beats discarded on
+       consecutive core cycles as five, and keeps its count through a core
+       reset.
+     - minor
+     - ``DISCARD_COUNT`` counts in the core domain with the other counters
+       and is cleared by ``rst_core_n``.
+     - ``regs`` (ten stray beats back to back), ``reset_core``
+   * - 20
+     - The specification read ``tuser`` on the first beat only, so a parser
+       may hold it over the whole section. With a start bit that would start
+       a section on every beat, and vectors that repeat the first beat's
+       sideband would not show a block that reads it from a later beat.
+     - minor
+     - The start bit is valid on every beat and low on all but the first.
+       Bits 25:0 are read on the start beat alone, and the reference model,
+       its vectors and the testbench put random values there on every other
+       beat.
+     - ``case``, ``random``, the reference model's tests

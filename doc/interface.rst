@@ -187,7 +187,17 @@ only when the block cannot take more data: the input buffer is full, because
 the start beat of a section waits until a tile half is free, because the
 pipeline stalls on bank conflicts, or for a few cycles after a malformed
 section while its records drain. The beat after a malformed section, the start
-beat that cut it included, waits in the input buffer until then. With every
+beat that cut it included, waits in the input buffer until then.
+
+The drain after a malformed section takes an exact number of cycles when no
+bank conflict stalls the pipeline and the other half is free. Let edge e
+accept the beat that ends the section (its tlast beat, or the start beat that
+cut it), and edge m the beat that completed its last whole record. If the next
+section is offered back to back, its third beat is accepted at edge
+max(e + 4, m + 7), or at e + 4 when no whole record arrived, so
+``s_axis_tready`` is high again from edge max(e + 3, m + 6) or e + 3. For
+example, a section with every beam active whose tlast comes early on payload
+beat k has m = e, and the next section's third beat is accepted at e + 7. With every
 beam active and a free half the block takes one beat per cycle without a gap.
 
 The input buffer holds two beats. A section whose start beat waits for a half

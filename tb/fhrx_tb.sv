@@ -34,6 +34,8 @@ module fhrx_tb;
     localparam int STALL = 1;
     localparam int MALFORMED = 2;
     localparam int SECTIONS = 3;
+    localparam int DISCARD = 4;
+    localparam int COUNTERS = 5;
 
     // AXI4-Lite write orders
     localparam int TOGETHER = 0;
@@ -61,7 +63,7 @@ module fhrx_tb;
     logic s_axis_tready;
     logic [255:0] s_axis_tdata;
     logic s_axis_tlast;
-    logic [25:0] s_axis_tuser;
+    logic [26:0] s_axis_tuser;
 
     logic det_tile_ready;
     logic [25:0] det_tile_tag;
@@ -158,7 +160,7 @@ module fhrx_tb;
     logic seen_tready;
     logic [255:0] seen_tdata;
     logic seen_tlast;
-    logic [25:0] seen_tuser;
+    logic [26:0] seen_tuser;
     logic seen_tile_ready;
     logic [25:0] seen_tile_tag;
     logic seen_release;
@@ -254,7 +256,7 @@ module fhrx_tb;
     // ingress stimulus, one entry a beat
     logic [255:0] beat_data [BEAT_SLOTS];
     logic beat_last [BEAT_SLOTS];
-    logic [25:0] beat_user [BEAT_SLOTS];
+    logic [26:0] beat_user [BEAT_SLOTS];
     int beat_gap [BEAT_SLOTS];
     int beat_not_before [BEAT_SLOTS];
     int beat_offered [BEAT_SLOTS];
@@ -301,6 +303,7 @@ module fhrx_tb;
     int expected_tail;
     int tiles_completed;
     int malformed_seen;
+    int discards_seen;
 
     // detector model
     int detector_mode;
@@ -344,14 +347,14 @@ module fhrx_tb;
     bit previous_release;
 
     // counter events, each at an unknown cycle from lo to hi
-    int event_lo [4][EVENT_SLOTS];
-    int event_hi [4][EVENT_SLOTS];
-    bit event_optional [4][EVENT_SLOTS];
-    int event_section [4][EVENT_SLOTS];
-    int event_count [4];
-    int clear_write [4][CLEAR_SLOTS];
-    int clear_done [4][CLEAR_SLOTS];
-    int clear_count [4];
+    int event_lo [COUNTERS][EVENT_SLOTS];
+    int event_hi [COUNTERS][EVENT_SLOTS];
+    bit event_optional [COUNTERS][EVENT_SLOTS];
+    int event_section [COUNTERS][EVENT_SLOTS];
+    int event_count [COUNTERS];
+    int clear_write [COUNTERS][CLEAR_SLOTS];
+    int clear_done [COUNTERS][CLEAR_SLOTS];
+    int clear_count [COUNTERS];
 
     // test case files
     bit case_active;
@@ -390,7 +393,7 @@ module fhrx_tb;
 
     // After a quiet spell every event of a finished section must have been counted.
     function automatic void settle();
-        for (int counter = 0; counter < 4; counter++) begin
+        for (int counter = 0; counter < COUNTERS; counter++) begin
             for (int index = 0; index < event_count[counter]; index++) begin
                 if (!event_optional[counter][index] && event_hi[counter][index] > cycle) begin
                     event_hi[counter][index] = cycle;
@@ -431,7 +434,7 @@ module fhrx_tb;
 
     // stimulus
 
-    task automatic push_beat(input logic [255:0] data, input logic last, input logic [25:0] user, input int gap,
+    task automatic push_beat(input logic [255:0] data, input logic last, input logic [26:0] user, input int gap,
                              input int not_before);
         if (beats_pushed >= BEAT_SLOTS) begin
             fail("beat store is full");
@@ -459,8 +462,10 @@ module fhrx_tb;
     endfunction
 
     // Beats of one section. A last_at of zero or more truncates it at that beat, and extra_beats makes it long.
+    // With no_last the final beat goes without tlast, so only the next start beat ends the section.
     task automatic push_section(input masks_t masks, input int exponent_mode, input int start_cycle,
-                                input int gap_percent, input int last_at, input int extra_beats);
+                                input int gap_percent, input int last_at, input int extra_beats,
+                                input bit no_last = 1'b0);
         int active;
         int payload;
         int length;
@@ -473,7 +478,7 @@ module fhrx_tb;
         logic [255:0] padding;
         logic [255:0] noise;
         logic [25:0] tag;
-        logic [25:0] user;
+        logic [26:0] user;
         int gap;
         int gap_draw;
         logic [255:0] payload_data [MAX_PAYLOAD_BEATS];
@@ -511,7 +516,7 @@ module fhrx_tb;
         tag = 26'(rng.next());
         for (int beat = 0; beat < total; beat++) begin
             noise = rng.bits256();
-            user = 26'(rng.next());
+            user = {1'b0, 26'(rng.next())};
             gap_draw = rng.below(100);
             gap = 1 + rng.below(3);
             if (beat == 0 || gap_draw >= gap_percent) begin
@@ -526,7 +531,10 @@ module fhrx_tb;
             end else begin
                 data = noise;
             end
-            push_beat(data, beat == total - 1, beat == 0 ? tag : user, gap, beat == 0 ? start_cycle : 0);
+            if (beat == 0) begin
+                user = {1'b1, tag};
+            end
+            push_beat(data, beat == total - 1 && !no_last, user, gap, beat == 0 ? start_cycle : 0);
         end
         if (sections_pushed < SECTION_SLOTS) begin
             section_first_beat[sections_pushed] = base;
@@ -590,6 +598,58 @@ module fhrx_tb;
         for (int prb = 0; prb < PRBS; prb++) begin
             masks[prb] = '0;
         end
+    endfunction
+
+    function automatic int active_count(input masks_t masks);
+        int active;
+        active = 0;
+        for (int prb = 0; prb < PRBS; prb++) begin
+            active += popcount64(masks[prb]);
+        end
+        return active;
+    endfunction
+
+    // beats with the start bit low outside any section, the last one with tlast if asked
+    task automatic push_stray(input int count, input bit with_last);
+        logic [255:0] data;
+        logic [25:0] user;
+        for (int beat = 0; beat < count; beat++) begin
+            data = rng.bits256();
+            user = 26'(rng.next());
+            push_beat(data, with_last && beat == count - 1, {1'b0, user}, 0, 0);
+        end
+    endtask
+
+    // Sections in one bank group with a few records of the other. Each one brings two losers into the replay
+    // buffer in a cycle in which exactly its slots 0 and 1 are free.
+    function automatic void two_slot_masks(input int index, output masks_t masks);
+        case (index)
+            0: masks = '{
+                64'haaba_eaaa_aaba_aaaa, 64'h5555_5555_557d_f555, 64'habaa_aaae_aaaa_babb, 64'h555d_d5d5_5555_5755,
+                64'haaaa_abaa_aaea_baba, 64'h5555_5555_55d5_5555, 64'haaba_feab_aaaa_aaaa, 64'h5575_5fd7_d755_55d5};
+            1: masks = '{
+                64'h5555_5575_5d57_5dd5, 64'haaaa_aaea_aaab_aabe, 64'hd555_5555_75dd_555d, 64'haaaa_aaaa_aabe_aaaa,
+                64'h55d5_7575_5555_dd55, 64'habea_abaa_aaaa_aaaa, 64'h55fd_7755_5555_5577, 64'haaaa_aaae_baaa_beaa};
+            2: masks = '{
+                64'haaaa_aaee_aaba_aaaa, 64'h5555_5d5d_555d_d555, 64'haaaa_eaab_ebaa_aaaa, 64'h5575_5555_55d5_f5d5,
+                64'haaaa_aaee_aaaa_aaba, 64'h5557_5555_55d5_d555, 64'haaba_aaaa_aeaa_aaae, 64'h5557_55d5_5f55_555f};
+            default: masks = '{
+                64'h5555_55f5_5dfd_5555, 64'haaae_aeab_aaaa_aaaa, 64'h5555_7575_5555_7555, 64'haaaa_aaae_aaaa_eaaa,
+                64'h55d5_5555_55d5_7555, 64'habab_abea_aaab_eaaa, 64'hdd55_5f75_57d5_5555, 64'haaae_aaaa_aaea_eaab};
+        endcase
+    endfunction
+
+    // Sections in one bank group whose last records leave the window in a cycle in which a full replay buffer
+    // holds the expand stage
+    function automatic void held_rotator_masks(input int index, output masks_t masks);
+        case (index)
+            0: masks = '{
+                64'h5514_5515_4150_4510, 64'haaa8_800a_a8a0_a02a, 64'h1044_5455_0515_4055, 64'h2280_a2aa_a82a_aaa2,
+                64'h5055_5015_1004_1444, 64'haa28_000a_a0a8_2a22, 64'h4514_4045_5155_0555, 64'h8008_a8a0_8aaa_2a8a};
+            default: masks = '{
+                64'h28a2_a08a_2a80_2200, 64'h4501_5044_4515_0501, 64'h0a8a_08aa_2a2a_202a, 64'h0445_5541_0055_1045,
+                64'ha22a_2a80_a8a8_aa0a, 64'h4151_1551_0154_4551, 64'h20aa_00a0_888a_08aa, 64'h0511_1544_5555_4541};
+        endcase
     endfunction
 
     // scoreboard
@@ -706,17 +766,36 @@ module fhrx_tb;
         parse_index = 0;
     endfunction
 
-    function automatic void accept_beat(input logic [255:0] data, input logic last, input logic [25:0] user);
+    // A start beat ends whatever section is open and makes it malformed, except the dropped tail of a long
+    // section, which was counted when its expected last beat went by without tlast.
+    function automatic void accept_beat(input logic [255:0] data, input logic last, input logic [26:0] user);
         int index;
+        bit start;
+        start = user[START_BIT];
+        if (start && (parse_index != 0 || parse_discarding)) begin
+            if (!parse_discarding) begin
+                malformed_section();
+            end
+            parse_discarding = 1'b0;
+            parse_index = 0;
+        end
         if (parse_discarding) begin
             if (last) begin
                 parse_discarding = 1'b0;
             end
             return;
         end
+
+        // waiting for a section start
+        if (parse_index == 0 && !start) begin
+            void'(log_event(DISCARD, cycle, NEVER, 1'b0, sections_arrived));
+            discards_seen++;
+            return;
+        end
+
         index = parse_index;
         if (index == 0) begin
-            parse_tag = user;
+            parse_tag = user[25:0];
             parse_section = sections_arrived;
             sections_arrived++;
             for (int prb = 0; prb < 4; prb++) begin
@@ -1041,7 +1120,7 @@ module fhrx_tb;
         release_driven = 1'b0;
         previous_conflict_free = 1'b1;
         last_release_cycle = cycle - RESPONSE_EDGE;
-        for (int counter = 0; counter < 4; counter++) begin
+        for (int counter = 0; counter < COUNTERS; counter++) begin
             for (int index = 0; index < event_count[counter]; index++) begin
                 if (event_hi[counter][index] > cycle) begin
                     event_hi[counter][index] = cycle;
@@ -1059,10 +1138,10 @@ module fhrx_tb;
     task automatic drive_ingress();
         logic [255:0] noise_data;
         logic noise_last;
-        logic [25:0] noise_user;
+        logic [26:0] noise_user;
         noise_data = core_rng.bits256();
         noise_last = core_rng.chance(50);
-        noise_user = 26'(core_rng.next());
+        noise_user = 27'(core_rng.next());
         if (seen_tvalid && seen_tready) begin
             if (beat_driven) begin
                 beat_accepted[beats_sent] = cycle;
@@ -1340,7 +1419,8 @@ module fhrx_tb;
             SAT: return SAT_COUNT_ADDRESS;
             STALL: return STALL_COUNT_ADDRESS;
             MALFORMED: return MALFORMED_COUNT_ADDRESS;
-            default: return SECTION_COUNT_ADDRESS;
+            SECTIONS: return SECTION_COUNT_ADDRESS;
+            default: return DISCARD_COUNT_ADDRESS;
         endcase
     endfunction
 
@@ -1349,7 +1429,8 @@ module fhrx_tb;
             SAT: return "SAT_COUNT";
             STALL: return "STALL_COUNT";
             MALFORMED: return "MALFORMED_COUNT";
-            default: return "SECTION_COUNT";
+            SECTIONS: return "SECTION_COUNT";
+            default: return "DISCARD_COUNT";
         endcase
     endfunction
 
@@ -1388,7 +1469,7 @@ module fhrx_tb;
             fail($sformatf("write of %h ended by a register reset", address));
             return;
         end
-        for (int counter = 0; counter < 4; counter++) begin
+        for (int counter = 0; counter < COUNTERS; counter++) begin
             if (address[11:2] == counter_address(counter)[11:2] && response === RESPONSE_OKAY) begin
                 log_clear(counter, write_cycle, done_cycle);
             end
@@ -1444,7 +1525,7 @@ module fhrx_tb;
 
     task automatic check_all_counters();
         logic [31:0] value;
-        for (int counter = 0; counter < 4; counter++) begin
+        for (int counter = 0; counter < COUNTERS; counter++) begin
             check_counter(counter, value);
         end
     endtask
@@ -1479,6 +1560,17 @@ module fhrx_tb;
         rst_core_n = 1'b0;
         wait_cycles(length);
         rst_core_n = 1'b1;
+    endtask
+
+    // A core reset of length edges while the sender holds beat held_beat, offered from the first edge that
+    // samples the reset
+    task automatic reset_holding(input int held_beat, input int length, output int release_edge);
+        @(negedge clk_core);
+        rst_core_n = 1'b0;
+        beat_not_before[held_beat] = cycle + 1;
+        wait_cycles(length);
+        rst_core_n = 1'b1;
+        release_edge = cycle + 1;
     endtask
 
     function automatic int section_stall(input int section);
@@ -1615,8 +1707,12 @@ module fhrx_tb;
         if (kind == 17) begin
             last_at = rng.below(2 + payload_beats(popcount64(masks[0]) * 8));
             push_section(masks, EXPONENT_ANY, start_cycle, gap_percent, last_at, 0);
+            push_stray(rng.below(3), rng.chance(30));
         end else if (kind == 18) begin
             push_section(masks, EXPONENT_ANY, start_cycle, gap_percent, -1, 1 + rng.below(4));
+        end else if (kind == 19) begin
+            last_at = rng.below(3 + payload_beats(active_count(masks)));
+            push_section(masks, EXPONENT_ANY, start_cycle, gap_percent, last_at, 0, 1'b1);
         end else begin
             push_section(masks, EXPONENT_ANY, start_cycle, gap_percent, -1, 0);
         end
@@ -1646,6 +1742,10 @@ module fhrx_tb;
                     wait_cycles(pause);
                 end
             end
+
+            // a section left open is ended by the next start beat
+            random_masks(masks, 20);
+            push_section(masks, EXPONENT_ANY, 0, 20, -1, 0);
             wait_idle();
             check_all_counters();
             return;
@@ -1680,9 +1780,49 @@ module fhrx_tb;
         $display("longest wait of a sparse section at the line rate: %0d cycles", longest);
     endtask
 
+    // A malformed section from an idle block, then at once a section with every beam active. Let edge e accept
+    // the beat that ends the malformed section (its tlast beat, or the start beat after it) and edge m the beat
+    // that completed its last whole record. With no stall, the third beat of the next section is accepted at
+    // edge e + 4, or at m + 7 when that is later.
+    task automatic check_drain(input masks_t masks, input int last_at, input int extra, input bit no_last);
+        masks_t full;
+        int first;
+        int next;
+        int whole;
+        int ending;
+        int complete;
+        int expected;
+        first = beats_pushed;
+        push_section(masks, EXPONENT_MILD, 0, 0, last_at, extra, no_last);
+        next = beats_pushed;
+        full_masks(full);
+        push_section(full, EXPONENT_MILD, 0, 0, -1, 0);
+        wait_idle();
+        whole = 0;
+        if (next - first > 2) begin
+            whole = BEAT_BITS * (next - first - 2) / RECORD_BITS;
+        end
+        if (whole > active_count(masks)) begin
+            whole = active_count(masks);
+        end
+        ending = no_last ? beat_accepted[next] : beat_accepted[next - 1];
+        expected = ending + 4;
+        if (whole > 0) begin
+            complete = beat_accepted[first + 2 + (RECORD_BITS * whole - 1) / BEAT_BITS];
+            if (complete + 7 > expected) begin
+                expected = complete + 7;
+            end
+        end
+        if (beat_accepted[next + 2] != expected) begin
+            fail($sformatf("malformed section of %0d beats ended at %0d: next beat 2 accepted at %0d, expected %0d",
+                           next - first, ending, beat_accepted[next + 2], expected));
+        end
+    endtask
+
     task automatic test_malformed();
         masks_t masks;
         logic [31:0] value;
+        int payload;
         detector_mode = READ_SAMPLE;
         detector_sample_count = 48;
         random_masks(masks, 30);
@@ -1737,6 +1877,122 @@ module fhrx_tb;
         if (malformed_seen != 20) begin
             fail($sformatf("the bench saw %0d malformed sections, 20 were sent", malformed_seen));
         end
+
+        // Beats after an early tlast are discarded up to the next start beat, a tlast among them included.
+        random_masks(masks, 30);
+        push_section(masks, EXPONENT_ANY, 0, 0, 12, 0);
+        push_stray(2, 1'b1);
+        push_stray(1, 1'b0);
+        random_masks(masks, 30);
+        push_section(masks, EXPONENT_ANY, 0, 0, -1, 0);
+        wait_idle();
+        check_all_counters();
+        check_counter(DISCARD, value);
+        if (value != 3 || discards_seen != 3) begin
+            fail($sformatf("DISCARD_COUNT reads %0d, the bench saw %0d, 3 were sent", value, discards_seen));
+        end
+
+        // A start beat ends the open section wherever it comes: in place of mask beat 1, at payload beats from
+        // the first to the expected last, and after a long section whose tlast never came. Each such section
+        // is malformed, nothing is discarded, and the two sections after it arrive whole.
+        detector_mode = READ_ACTIVE;
+        detector_sample_count = 8;
+        for (int cut = 0; cut < 12; cut++) begin
+            random_masks(masks, 12);
+            payload = payload_beats(active_count(masks));
+            case (cut)
+                0: push_section(masks, EXPONENT_ANY, 0, 0, 0, 0, 1'b1);
+                1: push_section(masks, EXPONENT_ANY, 0, 0, 1, 0, 1'b1);
+                2: push_section(masks, EXPONENT_ANY, 0, 0, 2, 0, 1'b1);
+                3: push_section(masks, EXPONENT_ANY, 0, 0, 20, 0, 1'b1);
+                4: push_section(masks, EXPONENT_ANY, 0, 0, 1 + payload / 2, 0, 1'b1);
+                5: push_section(masks, EXPONENT_ANY, 0, 0, payload - 1, 0, 1'b1);
+                6: push_section(masks, EXPONENT_ANY, 0, 0, payload, 0, 1'b1);
+                7: push_section(masks, EXPONENT_ANY, 0, 0, -1, 0, 1'b1);
+                8: push_section(masks, EXPONENT_ANY, 0, 0, -1, 1, 1'b1);
+                9: push_section(masks, EXPONENT_ANY, 0, 0, -1, 3, 1'b1);
+                10: begin
+                    empty_masks(masks);
+                    push_section(masks, EXPONENT_ANY, 0, 0, 0, 0, 1'b1);
+                end
+                default: begin
+                    empty_masks(masks);
+                    push_section(masks, EXPONENT_ANY, 0, 0, -1, 0, 1'b1);
+                end
+            endcase
+            random_masks(masks, 20);
+            push_section(masks, EXPONENT_ANY, 0, cut % 3 == 0 ? 10 : 0, -1, 0);
+            random_masks(masks, 5);
+            push_section(masks, EXPONENT_ANY, 0, 0, -1, 0);
+            wait_idle();
+            check_all_counters();
+        end
+        if (malformed_seen != 33) begin
+            fail($sformatf("the bench saw %0d malformed sections, 33 were sent", malformed_seen));
+        end
+
+        // The same in one bank group, so the front end stalls on a full replay buffer while the section ends.
+        for (int cut = 0; cut < 12; cut++) begin
+            group_masks(masks, cut % 2, 100);
+            push_section(masks, EXPONENT_ANY, 0, 0, cut < 10 ? 2 + 5 * cut : -1, cut < 10 ? 0 : cut - 10, 1'b1);
+            random_masks(masks, 10 + 5 * cut);
+            push_section(masks, EXPONENT_ANY, 0, 0, -1, 0);
+        end
+        wait_idle();
+        check_all_counters();
+        check_counter(MALFORMED, value);
+        if (value != 45 || malformed_seen != 45) begin
+            fail($sformatf("MALFORMED_COUNT reads %0d, the bench saw %0d, 45 were sent", value, malformed_seen));
+        end
+        check_counter(DISCARD, value);
+        if (value != 3) begin
+            fail($sformatf("DISCARD_COUNT reads %0d after sections ended by start beats, 3 were sent", value));
+        end
+
+        // the edge at which the input is taken again after a malformed section
+        detector_mode = READ_SAMPLE;
+        detector_sample_count = 4;
+        full_masks(masks);
+        check_drain(masks, 0, 0, 1'b0);
+        check_drain(masks, 1, 0, 1'b0);
+        check_drain(masks, 0, 0, 1'b1);
+        for (int k = 0; k < 4; k++) begin
+            check_drain(masks, 2 + 6 * k, 0, 1'b0);
+            check_drain(masks, 1 + 6 * k, 0, 1'b1);
+        end
+        empty_masks(masks);
+        check_drain(masks, -1, 1, 1'b0);
+        check_drain(masks, -1, 0, 1'b1);
+        check_drain(masks, 0, 0, 1'b1);
+        masks[0] = 64'hFF;
+        for (int k = 0; k < 4; k++) begin
+            masks[1] = 64'h1 << k;
+            check_drain(masks, 2 + k, 0, 1'b0);
+            check_drain(masks, -1, k + 1, 1'b0);
+            check_drain(masks, -1, k, 1'b1);
+        end
+
+        // Sections in one bank group whose expected last beat comes without tlast, each followed at once by a
+        // start beat. The window closes on the start beat with the last records still in the rotator, and in
+        // the first two a full replay buffer holds them there for another cycle. The drain must wait for them,
+        // because the flush would part them from their join entries.
+        detector_mode = READ_ACTIVE;
+        for (int section = 0; section < 14; section++) begin
+            if (section < 2) begin
+                held_rotator_masks(section, masks);
+            end else begin
+                group_masks(masks, section % 2, 30 + 5 * section);
+            end
+            push_section(masks, EXPONENT_MILD, 0, 0, -1, 0, 1'b1);
+            random_masks(masks, 30);
+            push_section(masks, EXPONENT_MILD, 0, 0, -1, 0);
+            wait_idle();
+        end
+        check_all_counters();
+        check_counter(MALFORMED, value);
+        if (value != malformed_seen) begin
+            fail($sformatf("MALFORMED_COUNT reads %0d, the bench saw %0d", value, malformed_seen));
+        end
     endtask
 
     task automatic test_reset_core();
@@ -1746,6 +2002,9 @@ module fhrx_tb;
         int accept_cycle;
         int release_edge;
         int first_beat;
+        int held_beat;
+        int length;
+        int tiles_before;
         bit aborted;
 
         // a tile held and read slowly, the next section halfway in
@@ -1858,6 +2117,80 @@ module fhrx_tb;
         push_section(masks, EXPONENT_ANY, 0, 0, -1, 0);
         wait_idle();
         check_all_counters();
+
+        // A core reset cuts a section while the sender still holds its last two payload beats, both quiet. They
+        // must be discarded and counted, because a framer that took them as mask beats would present an empty
+        // tile, and the next section must arrive whole. The second round cuts a section after mask beat 0.
+        flush_on_reset = 1'b0;
+        detector_mode = READ_ACTIVE;
+        detector_sample_count = 16;
+        for (int round = 0; round < 2; round++) begin
+            random_masks(masks, round == 0 ? 10 : 1);
+            first_beat = beats_pushed;
+            push_section(masks, EXPONENT_ANY, 0, 0, -1, 0);
+            length = section_length[sections_pushed - 1];
+            held_beat = round == 0 ? first_beat + length - 2 : first_beat + 1;
+            if (round == 0) begin
+                beat_data[held_beat] = '0;
+                beat_data[held_beat + 1] = '0;
+            end
+            beat_not_before[held_beat] = NEVER;
+            random_masks(masks, 30);
+            push_section(masks, EXPONENT_ANY, 0, 0, -1, 0);
+            `WAIT_FOR(beats_sent == held_beat);
+            wait_cycles(8);
+            reset_holding(held_beat, round == 0 ? 1 : 12, release_edge);
+            tiles_before = tiles_presented;
+            `WAIT_FOR(beat_accepted[held_beat] >= 0);
+            if (beat_accepted[held_beat] != release_edge + 1) begin
+                fail($sformatf("held beat accepted at %0d, the core reset ended at %0d", beat_accepted[held_beat],
+                               release_edge));
+            end
+            wait_idle();
+            check_all_counters();
+            check_counter(DISCARD, value);
+            if (value != first_beat + length - held_beat) begin
+                fail($sformatf("DISCARD_COUNT reads %0d after a core reset that left %0d beats of a section", value,
+                               first_beat + length - held_beat));
+            end
+            check_counter(SECTIONS, value);
+            if (value != 1 || tiles_presented != tiles_before + 1) begin
+                fail($sformatf("SECTION_COUNT reads %0d, %0d tiles presented after a core reset in mid-section",
+                               value, tiles_presented - tiles_before));
+            end
+        end
+
+        // A core reset between sections with the next start beat already held loses no section and discards
+        // nothing. The start beat is taken in the first cycle after the reset.
+        for (int round = 0; round < 2; round++) begin
+            random_masks(masks, 20);
+            push_section(masks, EXPONENT_ANY, 0, 0, -1, 0);
+            first_beat = beats_pushed;
+            random_masks(masks, 40);
+            push_section(masks, EXPONENT_ANY, 0, 0, -1, 0);
+            beat_not_before[first_beat] = NEVER;
+            `WAIT_FOR(beats_sent == first_beat);
+            wait_cycles(round == 0 ? 2 : 40);
+            reset_holding(first_beat, round == 0 ? 1 : 6, release_edge);
+            tiles_before = tiles_presented;
+            `WAIT_FOR(beat_accepted[first_beat] >= 0);
+            if (beat_accepted[first_beat] != release_edge + 1) begin
+                fail($sformatf("held start beat accepted at %0d, the core reset ended at %0d",
+                               beat_accepted[first_beat], release_edge));
+            end
+            wait_idle();
+            check_all_counters();
+            check_counter(DISCARD, value);
+            if (value != 0) begin
+                fail($sformatf("DISCARD_COUNT reads %0d after a core reset between sections", value));
+            end
+            check_counter(SECTIONS, value);
+            if (value != 1 || tiles_presented != tiles_before + 1) begin
+                fail($sformatf("SECTION_COUNT reads %0d, %0d tiles presented after a core reset between sections",
+                               value, tiles_presented - tiles_before));
+            end
+        end
+        flush_on_reset = 1'b1;
     endtask
 
     task automatic test_reset_cfg();
@@ -1914,7 +2247,7 @@ module fhrx_tb;
                 end
             end
             begin
-                axil_write(12'h020, 32'hFFFF_FFFF, 4'hF, TOGETHER, 0, 0, response, write_cycle, done_cycle,
+                axil_write(12'h024, 32'hFFFF_FFFF, 4'hF, TOGETHER, 0, 0, response, write_cycle, done_cycle,
                            write_aborted);
                 if (write_cycle != release_edge + 2) begin
                     fail($sformatf("write after register reset accepted at %0d, the reset ended at %0d", write_cycle,
@@ -1932,6 +2265,18 @@ module fhrx_tb;
         if (value != 3) begin
             fail($sformatf("SECTION_COUNT reads %0d after three sections and a register reset", value));
         end
+
+        // A register reset with no transfer open must still clear the read data of the last read. The port
+        // checks see it in the first cycles after the reset.
+        read_register(ID_ADDRESS, value, accept_cycle);
+        repeat (2) @(posedge clk_cfg);
+        @(negedge clk_core);
+        rst_cfg_n = 1'b0;
+        repeat (3) @(posedge clk_cfg);
+        @(negedge clk_core);
+        rst_cfg_n = 1'b1;
+        read_register(ID_ADDRESS, value, accept_cycle);
+        if (value !== ID_VALUE) fail($sformatf("ID reads %h after an idle register reset", value));
     endtask
 
     task automatic test_regs();
@@ -1961,7 +2306,7 @@ module fhrx_tb;
         // unmapped addresses and read-only registers
         for (int index = 0; index < 4; index++) begin
             logic [11:0] address;
-            address = index == 0 ? 12'h00C : index == 1 ? 12'h020 : index == 2 ? 12'h104 : 12'hFFC;
+            address = index == 0 ? 12'h00C : index == 1 ? 12'h024 : index == 2 ? 12'h104 : 12'hFFC;
             axil_read(address, value, response, accept_cycle, 0, aborted);
             if (response !== RESPONSE_SLVERR || value !== 0) begin
                 fail($sformatf("read of unmapped %h answered %0d with %h", address, response, value));
@@ -2031,6 +2376,15 @@ module fhrx_tb;
         check_status(HALF_FREE, HALF_FREE);
         check_all_counters();
 
+        // ten stray beats back to back, each counted
+        push_stray(10, 1'b0);
+        random_masks(masks, 20);
+        push_section(masks, EXPONENT_MILD, 0, 0, -1, 0);
+        wait_idle();
+        check_all_counters();
+        check_counter(DISCARD, value);
+        if (value != 10) fail($sformatf("DISCARD_COUNT reads %0d after ten stray beats", value));
+
         // a malformed section and bank conflicts
         random_masks(masks, 50);
         push_section(masks, EXPONENT_MILD, 0, 0, 40, 0);
@@ -2040,10 +2394,10 @@ module fhrx_tb;
         check_all_counters();
         check_counter(STALL, value);
         if (value == 0) fail("STALL_COUNT reads 0 after a section with every record in one bank group");
-        for (int counter = 0; counter < 4; counter++) begin
+        for (int counter = 0; counter < COUNTERS; counter++) begin
             clear_counter(counter, counter % 3);
         end
-        for (int counter = 0; counter < 4; counter++) begin
+        for (int counter = 0; counter < COUNTERS; counter++) begin
             check_counter(counter, value);
             if (value != 0) fail($sformatf("%s reads %0d after a clear", counter_name(counter), value));
         end
@@ -2245,6 +2599,16 @@ module fhrx_tb;
         end
         wait_idle();
         check_all_counters();
+
+        // two records into replay slots 0 and 1 in one cycle, each section from an idle block
+        detector_mode = READ_ACTIVE;
+        detector_sample_count = 4;
+        for (int section = 0; section < 4; section++) begin
+            two_slot_masks(section, masks);
+            push_section(masks, EXPONENT_ANY, 0, 0, -1, 0);
+            wait_idle();
+        end
+        check_all_counters();
     endtask
 
     task automatic test_latency();
@@ -2315,6 +2679,7 @@ module fhrx_tb;
     endtask
 
     task automatic run_case(input string name);
+        int discards_before;
         int file;
         int beats;
         int tiles;
@@ -2347,12 +2712,13 @@ module fhrx_tb;
         case_active = 1'b1;
         case_tile_base = tiles_completed;
         malformed_seen = 0;
+        discards_before = discards_seen;
         for (int beat = 0; beat < beats; beat++) begin
             gap = rng.below(20);
             if (gap > 2) begin
                 gap = 0;
             end
-            push_beat(case_beats[beat][255:0], case_beats[beat][282], case_beats[beat][281:256], gap, 0);
+            push_beat(case_beats[beat][255:0], case_beats[beat][283], case_beats[beat][282:256], gap, 0);
         end
         wait_idle();
         if (tiles_completed - case_tile_base != tiles || malformed_seen != malformed) begin
@@ -2360,7 +2726,8 @@ module fhrx_tb;
                            tiles_completed - case_tile_base, malformed_seen, tiles, malformed));
         end
         case_active = 1'b0;
-        $display("test case %s: %0d beats, %0d tiles, %0d malformed", name, beats, tiles, malformed);
+        $display("test case %s: %0d beats, %0d tiles, %0d malformed, %0d discarded", name, beats, tiles, malformed,
+                 discards_seen - discards_before);
     endtask
 
     task automatic test_case();
@@ -2425,6 +2792,7 @@ module fhrx_tb;
         expected_tail = 0;
         tiles_completed = 0;
         malformed_seen = 0;
+        discards_seen = 0;
         detector_holding = 1'b0;
         release_request = 1'b0;
         idle_release_pulse = 1'b0;
@@ -2449,7 +2817,7 @@ module fhrx_tb;
         write_addresses_open = 0;
         write_data_open = 0;
         case_active = 1'b0;
-        for (int counter = 0; counter < 4; counter++) begin
+        for (int counter = 0; counter < COUNTERS; counter++) begin
             event_count[counter] = 0;
             clear_count[counter] = 0;
         end

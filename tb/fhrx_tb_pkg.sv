@@ -9,6 +9,7 @@ package fhrx_tb_pkg;
     localparam int RECORD_BITS = 224;
     localparam int BEAT_BITS = 256;
     localparam int MAX_PAYLOAD_BEATS = 448;
+    localparam int START_BIT = 26;
 
     typedef logic [63:0] masks_t [PRBS];
 
@@ -20,6 +21,7 @@ package fhrx_tb_pkg;
     localparam logic [11:0] STALL_COUNT_ADDRESS = 12'h014;
     localparam logic [11:0] MALFORMED_COUNT_ADDRESS = 12'h018;
     localparam logic [11:0] SECTION_COUNT_ADDRESS = 12'h01C;
+    localparam logic [11:0] DISCARD_COUNT_ADDRESS = 12'h020;
     localparam logic [31:0] ID_VALUE = 32'h4648_5258;
     localparam logic [1:0] RESPONSE_OKAY = 2'd0;
     localparam logic [1:0] RESPONSE_SLVERR = 2'd2;

@@ -18,7 +18,7 @@ module fhrx_xcheck_tb;
     logic          s_axis_tready;
     logic [255:0]  s_axis_tdata;
     logic          s_axis_tlast;
-    logic [25:0]   s_axis_tuser;
+    logic [26:0]   s_axis_tuser;
     logic          det_tile_ready;
     logic [25:0]   det_tile_tag;
     logic          det_tile_release;
@@ -152,7 +152,7 @@ module fhrx_xcheck_tb;
     // ingress
     // A beat is offered at a falling edge and held until a rising edge
     // finds tready high.
-    task automatic send_beat(input logic [255:0] data, input logic last, input logic [25:0] user);
+    task automatic send_beat(input logic [255:0] data, input logic last, input logic [26:0] user);
         logic accepted;
         s_axis_tvalid = 1'b1;
         s_axis_tdata = data;
@@ -172,9 +172,9 @@ module fhrx_xcheck_tb;
 
     // One active beam (beam 0 of PRB 0) and one payload beat of unknown data
     task automatic send_small_section(input logic [25:0] user);
-        send_beat(256'h1, 1'b0, user);
-        send_beat(256'h0, 1'b0, 'x);
-        send_beat('x, 1'b1, 'x);
+        send_beat(256'h1, 1'b0, {1'b1, user});
+        send_beat(256'h0, 1'b0, {1'b0, 26'bx});
+        send_beat('x, 1'b1, {1'b0, 26'bx});
     endtask
 
     // detector
@@ -314,10 +314,10 @@ module fhrx_xcheck_tb;
         wait_register_responses();
 
         // clk_core domain alone, in the middle of a full-PRB section
-        send_beat({192'h0, 64'hffff_ffff_ffff_ffff}, 1'b0, 26'h0456);
-        send_beat(256'h0, 1'b0, 'x);
+        send_beat({192'h0, 64'hffff_ffff_ffff_ffff}, 1'b0, {1'b1, 26'h0456});
+        send_beat(256'h0, 1'b0, {1'b0, 26'bx});
         for (int beat = 0; beat < 6; beat++) begin
-            send_beat('x, 1'b0, 'x);
+            send_beat('x, 1'b0, {1'b0, 26'bx});
         end
         rst_core_n = 1'b0;
         core_inputs_unknown();
