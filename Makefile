@@ -342,11 +342,16 @@ model:
 # or --record to both sign-off runs.
 SIGNOFF_FLAGS ?=
 
+# Each planted fault builds the testbench on its own, at about 3 GB a
+# compiler, and sixteen side by side ran 47 GB out of memory, so the sign-off
+# gets six cores.
+SIGNOFF_JOBS ?= 6
+
 signoff: all
-	signoff run signoff/fhrx.toml $(SIGNOFF_FLAGS)
+	signoff run signoff/fhrx.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 	$(MAKE) own-checks
 	$(MAKE) eco-gds
-	signoff run signoff/fhrx-b0.toml --out $(BUILD)/signoff/fhrx-b0 $(SIGNOFF_FLAGS)
+	signoff run signoff/fhrx-b0.toml -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/fhrx-b0 $(SIGNOFF_FLAGS)
 	$(MAKE) own-checks CHECK_DEF=$(ECO_RESULTS)/7_eco.def CHECK_SPEF=$(ECO_RESULTS)/7_eco.spef \
 		CHECKS_DIR=$(ECO_RESULTS)/checks
 	$(MAKE) views-check

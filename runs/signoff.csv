@@ -1,29 +1,29 @@
 name,figure,value
 fhrx,bench_records_per_kcycle,1142
 fhrx,bench_tile_wait_cycles,76
-fhrx,cell_area_um2,7634.58
+fhrx,cell_area_um2,7640.85
 fhrx,core_area_um2,47122.6
 fhrx,die_area_um2,49492.7
 fhrx,excepted_endpoints,0
 fhrx,exceptions,2
-fhrx,hold_slack_ns,0.013325
+fhrx,hold_slack_ns,0.014033
 fhrx,period_ns,0.904
-fhrx,power_mw,117.936
-fhrx,setup_slack_ns,0.028457
-fhrx,synth_cells,34469
-fhrx,timed_endpoints,39932
-fhrx,wire_length_um,688328
+fhrx,power_mw,118.073
+fhrx,setup_slack_ns,0.025621
+fhrx,synth_cells,34115
+fhrx,timed_endpoints,40088
+fhrx,wire_length_um,695520
 fhrx-b0,bench_records_per_kcycle,1142
 fhrx-b0,bench_tile_wait_cycles,76
-fhrx-b0,cell_area_um2,7642.24
+fhrx-b0,cell_area_um2,7643.77
 fhrx-b0,core_area_um2,47122.6
 fhrx-b0,die_area_um2,49492.7
 fhrx-b0,excepted_endpoints,0
 fhrx-b0,exceptions,2
-fhrx-b0,hold_slack_ns,0.008324
+fhrx-b0,hold_slack_ns,0.009033
 fhrx-b0,period_ns,0.904
-fhrx-b0,power_mw,117.945
-fhrx-b0,setup_slack_ns,0.028493
-fhrx-b0,synth_cells,34469
-fhrx-b0,timed_endpoints,39932
-fhrx-b0,wire_length_um,688388
+fhrx-b0,power_mw,118.076
+fhrx-b0,setup_slack_ns,0.024175
+fhrx-b0,synth_cells,34115
+fhrx-b0,timed_endpoints,40088
+fhrx-b0,wire_length_um,695552
