@@ -1,52 +1,73 @@
 B0 hold-and-transition ECO
 ==========================
 
-Run ``eco-b0``: ``make eco eco-gds`` on the signed-off A0 database of
-``signoff-4``, then ``signoff run signoff/fhrx-b0.toml``. The B0 stepping
-raises the hold uncertainty from 5 to 10 ps and lowers the data transition
-limit from 120 to 90 ps, with at most 2,000 cells added, resized or moved by
-no more than 10 um, no new flops, and RTL, clock tree, SRAM and port placement
-and scan order frozen.
+The B0 stepping raises the hold uncertainty from 5 to 10 ps and lowers the
+data transition limit from 120 to 90 ps, with at most 2,000 cells added,
+resized or moved by no more than 10 um, no new flops, and RTL, clock tree,
+SRAM and port placement and scan order frozen. ``make eco eco-gds`` runs
+``eco/b0/eco.tcl`` on the signed-off A0 database, and
+``signoff/fhrx-b0.toml`` holds the result to the B0 targets and to the A0
+layout.
 
-Under the B0 constraints the A0 layout already met hold (+8.3 ps at FF), so
-the work was slew: the flow's extraction read 9 data pins over 90 ps (worst
-92.9 ps). The ECO repaired slew to 86.4 ps with ``scan_en`` switching, then
-hold to 3 ps past the new uncertainty, placing only new and resized cells.
+Run ``eco-b0-2`` is the ECO on the section-start layout of ``signoff-5``,
+then ``signoff run signoff/fhrx-b0.toml -j 4 --record`` and ``make
+own-checks`` on the B0 layout; the figures were committed in be45611. The
+sign-off gave SIGNOFF PASS with 29 checks passed, frozen and equivalence to
+the synthesized netlist included, and all five own checks passed, the clock
+trees and the four-state reset check among them. The lines are in
+``excerpts/eco_b0_2.txt`` and the worst paths in
+``excerpts/eco_b0_2_worst_paths.txt``.
+
+The A0 layout already met both B0 bars at the sign-off: hold +9.0 ps at FF
+on the B0 constraints and worst data slew 85.7 ps. The ECO's extraction read
+88.0 ps, so its slew repair, aimed at 88.2 ps, had nothing to do. Its hold
+repair added 50 hold cells on endpoints that its own timing read under its
+3 ps margin; the sign-off's worst endpoint did not change.
 
 .. list-table::
    :header-rows: 1
 
    * - Figure
-     - A0
-     - B0
+     - A0 (signoff-5)
+     - B0 (eco-b0-2)
    * - cells added, resized, moved, removed
      -
-     - 127, 52, 0, 0 (of 2,000)
+     - 50, 0, 0, 0 (of 2,000)
    * - nets rerouted
      -
-     - 386
+     - 100
    * - setup slack SS / TT / FF (ps)
-     - 28.5 / 175.0 / 254.6
-     - 28.5 / 175.9 / 255.0
+     - 25.6 / 168.7 / 245.5
+     - 24.2 / 167.9 / 244.9
    * - hold slack SS / TT / FF at 10 ps uncertainty (ps)
-     - 28.7 / 15.0 / 8.3
-     - 28.7 / 15.0 / 8.3
+     - 28.7 / 16.1 / 9.0
+     - 28.7 / 16.1 / 9.0
    * - worst data slew SS / TT / FF (ps, limit 90)
-     - 90.9 / 76.5 / 74.5
-     - 86.7 / 73.3 / 69.3
+     - 85.7 / 74.9 / 71.7
+     - 85.7 / 74.9 / 71.7
+   * - utilization, hold-cell share, SLVT share
+     - 52.31%, 7.03%, 2.20%
+     - 52.32%, 7.07%, 2.20%
+   * - clock insertion gap SS / FF, clock slew SS
+     - 6.2 / 4.4 ps, 41.3 ps
+     - 6.2 / 4.4 ps, 41.3 ps
 
-Figures are the sign-off's, on its own extraction; the A0 hold column is the
-A0 run's slack less the 5 ps of added uncertainty. Shift mode gives the same
-hold and slew, and about 4,850 ps of setup at SS.
+Figures are the sign-off's, on its own extraction; the A0 hold column is
+``signoff-5``'s slack less the 5 ps of added uncertainty. Shift mode gives
+the same hold and slew, and about 4,858 ps of setup at SS.
 
-The first B0 sign-off run passed 29 checks, frozen and equivalence to the A0
-synthesized netlist included, and failed only ``record``, because
-``runs/signoff.csv`` had no row for ``fhrx-b0``; a run with ``--record``
-followed and gave SIGNOFF PASS with 29 checks passed (lines in
-``excerpts/eco_b0_signoff.txt``, figures in ``signoff.csv`` under
-``fhrx-b0``). The configuration cannot tighten ``max_slew_ns`` below the locked
-0.120 ns (it refuses a second value), so the 90 ps bar is held through the
-B0 constraints, which the electrical check applies. On the B0 layout the project's own checks read utilization 52.31%, hold
-buffers 7.25% of cell area and SLVT 2.59% of cells, all within the targets.
-The clock-tree and four-state checks were not run on it; the tree is frozen
-and the frozen check found it unchanged.
+Two fixes to the ECO script came out of this layout. Its slew repair first
+read the global routes' estimate, found six misses that the extraction did
+not show, and added a buffer whose input read 90.7 ps once routed; a margin of
+8% on the same estimate made it 92.0 ps. The repair now reads the extracted
+wires. The ECO also writes the B0 layout's parasitics, so that the clock-tree
+check runs on it.
+
+The configuration cannot tighten ``max_slew_ns`` below the locked 0.120 ns (it
+refuses a second value), so the 90 ps bar is held through the B0
+constraints, which the electrical check applies.
+
+The earlier run ``eco-b0`` (commit 30266e4, on the layout before the
+section-start change) added 127 cells and resized 52, and gave SIGNOFF PASS
+with hold +8.3 ps and slew 86.7 ps; its excerpt is
+``excerpts/eco_b0_signoff.txt``.

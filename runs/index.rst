@@ -142,3 +142,69 @@ cell area without SRAMs.
      - 7,642
      - 52.31%
      - ``eco_b0.rst``
+   * - route-4
+     - 6e24f3a
+     - GDS, section-start RTL, trial sign-off of the layout checks
+     - +45.4
+     - 0
+     - +9.6
+     - 0
+     - 0
+     - 7,437
+     - 51.88%
+     - ``route_section_start.rst``
+   * - route-5
+     - 6e24f3a, hold aimed at 13 ps
+     - GDS
+     - +33.8 (flow)
+     - 0
+     - +16.2 (flow)
+     - 0
+     - 0
+     - 7,731
+     - 52.50%
+     - ``route_section_start.rst``
+   * - route-6
+     - 70542e1
+     - GDS, trial sign-off of the layout checks for A0 and B0
+     - +38.6
+     - 0
+     - +11.1
+     - 0
+     - 0
+     - 7,581
+     - 52.18%
+     - ``route_section_start.rst``
+   * - route-8
+     - 1e58e53
+     - GDS, core length frozen
+     - +19.4 (flow)
+     - 0
+     - +14.2 (flow)
+     - 0
+     - 0
+     - 7,641
+     - 52.31%
+     - ``route_section_start.rst``
+   * - signoff-5
+     - be45611
+     - whole sign-off on route-8, SIGNOFF PASS
+     - +25.6
+     - 0
+     - +14.0
+     - 0
+     - 0
+     - 7,641
+     - 52.31%
+     - ``signoff_5.rst``
+   * - eco-b0-2
+     - be45611
+     - B0 ECO on signoff-5's layout, its sign-off, SIGNOFF PASS
+     - +24.2
+     - 0
+     - +9.0 at 10 ps
+     - 0
+     - 0
+     - 7,644
+     - 52.32%
+     - ``eco_b0.rst``
