@@ -208,3 +208,14 @@ cell area without SRAMs.
      - 7,644
      - 52.32%
      - ``eco_b0.rst``
+   * - views-1
+     - ed986a4
+     - hand-off views of signoff-5 and eco-b0-2 timed in OpenSTA alone
+     - +24.6
+     -
+     - +14.0
+     -
+     -
+     -
+     -
+     - ``views_1.rst``
