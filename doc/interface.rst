@@ -6,7 +6,7 @@ fronthaul parser, expands every active beam's record to 16-bit I/Q and holds a
 section as a tile of 64 beams x 8 PRBs, which the beamspace detector reads one
 record per cycle. This page gives what is seen at the ports and registers,
 fully enough to verify the block from them. The implementation is in
-``plan.rst``.
+Duduk-FHRX plan.
 
 Clocks and resets
 -----------------

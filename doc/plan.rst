@@ -8,7 +8,7 @@ active beam's block-floating-point record to 16-bit I/Q and writes it into a
 ping-pong grid of twelve 256x128 SRAMs, from which the beamspace detector reads
 one 384-bit record per cycle. It is one flat level, ``fhrx``, in ASAP7 at
 1.10592 GHz. The ports, the section format and the registers are specified in
-``interface.rst``; this page is the implementation and its budgets.
+Duduk-FHRX interface; this page is the implementation and its budgets.
 
 Data flow
 ---------
