@@ -54,7 +54,7 @@ $(RESULTS)/1_synth.v: $(RESULTS)/1_synth.sum
 	cp $(SYNTH_NETLIST) $@
 
 # floorplan and power grid
-$(RESULTS)/2_1_floorplan.sum: $(RESULTS)/1_synth.sum flow/floorplan.tcl $(wildcard flow/scan_swap.tcl) \
+$(RESULTS)/2_1_floorplan.sum: $(RESULTS)/1_synth.sum flow/floorplan.tcl flow/pins.tcl $(wildcard flow/scan_swap.tcl) \
 		$(SETTINGS) $(CONSTRAINTS) FORCE | $(RESULTS)/1_synth.v
 	$(stamp)
 

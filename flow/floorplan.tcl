@@ -285,6 +285,10 @@ foreach bterm [$block getBTerms] {
     }
 }
 
+# The pins of the signed-off A0 layout are frozen for the top. A port that
+# they lack is placed on its own edge by the pin placer, which keeps the
+# fixed pins where they are.
+source flow/pins.tcl
 place_pins -hor_layers $pin_layers_horizontal -ver_layers $pin_layers_vertical \
     -corner_avoidance $pin_corner_avoidance
 
