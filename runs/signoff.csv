@@ -1,29 +1,29 @@
 name,figure,value
 fhrx,bench_records_per_kcycle,1142
 fhrx,bench_tile_wait_cycles,76
-fhrx,cell_area_um2,7640.85
+fhrx,cell_area_um2,7573.26
 fhrx,core_area_um2,47122.6
 fhrx,die_area_um2,49492.7
 fhrx,excepted_endpoints,0
 fhrx,exceptions,2
-fhrx,hold_slack_ns,0.014033
+fhrx,hold_slack_ns,0.01413
 fhrx,period_ns,0.904
-fhrx,power_mw,118.073
-fhrx,setup_slack_ns,0.025621
+fhrx,power_mw,117.258
+fhrx,setup_slack_ns,0.042936
 fhrx,synth_cells,34115
 fhrx,timed_endpoints,40088
-fhrx,wire_length_um,695520
+fhrx,wire_length_um,719402
 fhrx-b0,bench_records_per_kcycle,1142
 fhrx-b0,bench_tile_wait_cycles,76
-fhrx-b0,cell_area_um2,7643.77
+fhrx-b0,cell_area_um2,7574.02
 fhrx-b0,core_area_um2,47122.6
 fhrx-b0,die_area_um2,49492.7
 fhrx-b0,excepted_endpoints,0
 fhrx-b0,exceptions,2
-fhrx-b0,hold_slack_ns,0.009033
+fhrx-b0,hold_slack_ns,0.00913
 fhrx-b0,period_ns,0.904
-fhrx-b0,power_mw,118.076
-fhrx-b0,setup_slack_ns,0.024175
+fhrx-b0,power_mw,117.26
+fhrx-b0,setup_slack_ns,0.042936
 fhrx-b0,synth_cells,34115
 fhrx-b0,timed_endpoints,40088
-fhrx-b0,wire_length_um,695552
+fhrx-b0,wire_length_um,719415
