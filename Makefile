@@ -146,14 +146,15 @@ ECO_BASE := $(abspath $(RESULTS))/6_final
 ECO_INPUTS := eco/b0/eco.tcl tools/timing_extract.tcl eco/b0/fhrx_func.sdc eco/b0/fhrx_shift.sdc $(CONSTRAINTS) \
 	constraints/fhrx_shift.sdc flow/settings.tcl flow/scenes.tcl
 
-$(ECO_RESULTS)/7_eco.odb: $(ECO_BASE).odb $(ECO_INPUTS)
+# One run of the script writes all four, so they are one grouped target and
+# make sees the new DEF when it judges the GDS.
+$(ECO_RESULTS)/7_eco.odb $(ECO_RESULTS)/7_eco.def $(ECO_RESULTS)/7_eco.v $(ECO_RESULTS)/7_eco.spef &: \
+		$(ECO_BASE).odb $(ECO_INPUTS)
 	@mkdir -p $(ECO_RESULTS)/logs
 	@echo "eco: B0"
 	BASE_DIR=$(RESULTS) RESULTS_DIR=$(ECO_RESULTS) $(PNR) eco/b0/eco.tcl > $(ECO_RESULTS)/logs/7_eco.log 2>&1 \
 		|| { tail -40 $(ECO_RESULTS)/logs/7_eco.log; exit 1; }
 	@cat $(ECO_RESULTS)/reports/7_eco.txt
-
-$(ECO_RESULTS)/7_eco.def $(ECO_RESULTS)/7_eco.v $(ECO_RESULTS)/7_eco.spef: $(ECO_RESULTS)/7_eco.odb
 
 $(ECO_RESULTS)/7_eco.gds: $(ECO_RESULTS)/7_eco.def flow/merge_gds.py
 	klayout -zz -r flow/merge_gds.py -rd def_file=$< -rd gds_file=$@ > $(ECO_RESULTS)/logs/7_eco_gds.log 2>&1 \
