@@ -219,3 +219,47 @@ cell area without SRAMs.
      -
      -
      - ``views_1.rst``
+   * - route-9
+     - ac442c1
+     - GDS, pins frozen, B0 ECO
+     - +33.4 (flow)
+     - 0
+     - +14.2 (flow)
+     - 0
+     - 0
+     - 7,573
+     - 52.17%
+     - ``signoff_6.rst``
+   * - signoff-6
+     - 89bc394
+     - the recorded figures' checks on route-9, all passed
+     - +42.9
+     - 0
+     - +14.1
+     - 0
+     - 0
+     - 7,573
+     - 52.17%
+     - ``signoff_6.rst``
+   * - eco-b0-3
+     - 89bc394
+     - B0 ECO on route-9, its recorded figures' checks and frozen, all passed
+     - +42.9
+     - 0
+     - +9.1 at 10 ps
+     - 0
+     - 0
+     - 7,574
+     - 52.17%
+     - ``signoff_6.rst``
+   * - views-2
+     - 89bc394
+     - hand-off views of route-9 and eco-b0-3 in OpenSTA alone, 24 of 24
+     - +42.9
+     -
+     - +14.1
+     -
+     -
+     -
+     -
+     - ``signoff_6.rst``
