@@ -9,6 +9,11 @@ SRAM and port placement and scan order frozen. ``make eco eco-gds`` runs
 ``signoff/fhrx-b0.toml`` holds the result to the B0 targets and to the A0
 layout.
 
+The released B0 is run ``eco-b0-3``, the ECO on the layout with frozen pins,
+which added 12 cells and resized 3 (``signoff_6.rst``), signed off again
+under the release bars in ``release-1`` (``release_1.rst``). This page
+records the run before it.
+
 Run ``eco-b0-2`` is the ECO on the section-start layout of ``signoff-5``,
 then ``signoff run signoff/fhrx-b0.toml -j 4 --record`` and ``make
 own-checks`` on the B0 layout; the figures were committed in be45611. The

@@ -263,3 +263,14 @@ cell area without SRAMs.
      -
      -
      - ``signoff_6.rst``
+   * - release-1
+     - 89bc394 (v1.0), clean clone
+     - make signoff under the release bars, A0 and B0 SIGNOFF PASS
+     - +42.9
+     - 0
+     - +14.1 (B0 +9.1 at 10 ps)
+     - 0
+     - 0
+     - 7,573
+     - 52.17%
+     - ``release_1.rst``

@@ -96,4 +96,6 @@ Worst setup paths before and after, at SS in the sign-off:
      - +38.6 ps
      - ``s_axis_tvalid`` to ``u_unpack.u_ingress.head_data[90]``
 
-The worst path of the final layout is in ``signoff_5.rst``.
+The worst path of route-8 is in ``signoff_5.rst``. Route-8 still took its
+pins from the pin placer; the released layout, with the pins frozen, is
+route-9 (``signoff_6.rst``).
