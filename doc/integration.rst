@@ -1,61 +1,196 @@
 Integration notes
 =================
 
-Duduk-FHRX is delivered as a hardened block ``fhrx`` for the accelerator's top
-level, which places four copies, one for each 2x100GbE fronthaul port pair.
-This page gives what the top-level owner needs beyond the port specification
-in ``interface.rst``.
+Duduk-FHRX is delivered as a hardened block, ``fhrx``, for the accelerator's
+top level, which places four copies, one for each 2x100GbE fronthaul port
+pair. The block is a 440.64 x 112.32 um strip between the fronthaul parser on
+its north edge and the beamspace detector on its south edge. Two steppings are
+delivered: A0 on the base targets, and B0, the hold-and-transition ECO on the
+A0 database. This page gives what the top-level owner needs beyond the port
+and register specification (Duduk-FHRX interface). Each figure names the run
+that it comes from, and the run names are those of the table of runs.
 
 Views
 -----
 
-``make views`` writes the hand-off views of the routed block under
-``build/fhrx/views/``. It reads the routed layout and never runs the flow.
+``make views`` writes the hand-off views of both steppings from their routed
+layouts, A0 into ``build/fhrx/views/`` and B0 into ``build/fhrx_b0/views/``,
+with the same file names in both. It reads the layouts and never runs the
+flow.
 
 .. list-table::
    :header-rows: 1
 
    * - View
      - File
+     - Made from
    * - layout
      - ``fhrx.gds``
+     - the routed layout's GDS, with each SRAM as the outline and pins of
+       its LEF, because the kit has no SRAM layout
    * - abstract
      - ``fhrx.lef``
-   * - timing, one file per corner
-     - ``fhrx_ss.lib``, ``fhrx_tt.lib``, ``fhrx_ff.lib``
+     - the routed database, pins and obstructions by layer
    * - netlist
      - ``fhrx.v``
-   * - parasitics, one file per corner
+     - the routed netlist, with scan chains and clock, hold and repair
+       buffers
+   * - parasitics
      - ``fhrx_ss.spef``, ``fhrx_tt.spef``, ``fhrx_ff.spef``
+     - OpenROAD's extraction of the routed layout, as in the sign-off
+   * - timing models
+     - ``fhrx_ss.lib``, ``fhrx_tt.lib``, ``fhrx_ff.lib``
+     - one session per corner, from the functional constraints of that
+       corner without port drivers
    * - constraints
-     - ``fhrx_func.sdc``, ``fhrx_shift.sdc``
+     - ``fhrx_func_ss.sdc``, ``fhrx_func_tt.sdc``, ``fhrx_func_ff.sdc``,
+       ``fhrx_shift_ss.sdc``, ``fhrx_shift_tt.sdc``, ``fhrx_shift_ff.sdc``
+     - the mode's constraints with the port budgets resolved for the corner
 
-Each timing view is written in a session with only its own corner loaded, from
-constraints without the port driving cells, so that the fast view keeps the
-fast clock-to-output delays. ASAP7 has one set of extraction rules, so the
-three parasitics files differ only where the extractor reads the corner's
-libraries. The SRAM has a typical view only, so its arcs in the slow and fast
-views are the typical ones with the constraints' 10% derate. The constraints
-source the sign-off command's helper ``/opt/signoff/sdc.tcl`` for the port
-budgets, which the top's own constraints must replace or provide.
+ASAP7 has one set of extraction rules, so the three parasitics files are the
+same. The SRAM has a typical view only, so its arcs in the slow and fast views
+are the typical ones with the constraints' 10% derate, and every figure on a
+path through an SRAM is an estimate. ``make views-check`` times every corner
+and mode of both steppings in plain OpenSTA, from the kit and SRAM Liberty,
+the netlist, the corner's SPEF and the hand-off SDC, and fails when a worst
+setup or hold slack differs from the sign-off's by more than 5 ps. In run
+views-2 every corner and mode of both steppings agreed within 0.4 ps.
+
+No view is committed, and make rebuilds them all from the layout, so the
+sign-off's comparison of committed views with a fresh build (``[[rebuilt]]``)
+has nothing to compare and does not apply.
+
+What the top provides
+~~~~~~~~~~~~~~~~~~~~~
+
+The hand-off constraints stand alone and source no other file. Their port
+budgets are numbers that count from the clock edge at the block's pin plus the
+block's mean register clock arrival at that corner, the early mean for ``-min``
+and the late mean for ``-max``. A top-level register whose clock arrives at
+that mean therefore sees the whole budget of the port timing table below, for
+example 360 ps for an ingress input. Each file's header gives its means, which
+are the same for A0 and B0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - ``clk_core`` early
+     - ``clk_core`` late
+     - ``clk_cfg`` early
+     - ``clk_cfg`` late
+     - Run
+   * - SS
+     - 262.6 ps
+     - 306.6 ps
+     - 270.9 ps
+     - 308.6 ps
+     - views-2
+   * - TT
+     - 192.3 ps
+     - 223.2 ps
+     - 200.5 ps
+     - 227.7 ps
+     - views-2
+   * - FF
+     - 152.3 ps
+     - 175.9 ps
+     - 159.1 ps
+     - 180.0 ps
+     - views-2
+
+The top must provide the following itself:
+
+- Port drivers and loads. The hand-off constraints assume a
+  ``BUFx2_ASAP7_75t_R`` driver and 5 fF on every port, as the block was
+  closed. The timing models carry no driver, so the top's own constraints set
+  the driver and load that each port really sees.
+- One corner per session. The three timing models all define the cell
+  ``fhrx``, so a session reads exactly one of them.
+- Shift timing with the clock gates opened. In plain OpenSTA the shift mode
+  leaves 8,188 endpoints untimed behind the kit's clock gate (run views-2),
+  because its Liberty ``when`` condition on ``ENA`` and ``SE`` stops the clock
+  under case analysis. The sign-off times them. The top must time shift with
+  that condition removed from its copy of the clock gate's Liberty.
+- The paths between the two clocks. The timing models hold only the port
+  arcs, so the crossings inside the block are not in them. The top keeps the
+  two clocks within the skew budget below, or times the block flat from the
+  netlist and SPEF.
 
 Clocks
 ------
 
 ``clk_cfg`` must be ``clk_core`` divided by two, with each rising edge of
 ``clk_cfg`` on a rising edge of ``clk_core``. The block times the two as one
-family, and crossings between them are plain timed paths. The two trees inside
-the block are balanced to the same mean insertion delay, so the top must
-deliver both clocks to the block's pins with the same latency, within 10 ps.
+family, and the crossings between them are ordinary timed paths. In scan shift
+both clock ports run from the tester clock at 100 MHz, and ``scan_en`` is high.
+There are few crossings: five counter-clear samples from ``clk_cfg`` into
+``clk_core``, the 32 read-data flops that sample a counter or ``STATUS`` from
+``clk_core`` into ``clk_cfg``, and the scan lockup latches where a chain
+changes clock. The two trees inside the block are built to the same mean
+insertion delay, and the measured means differ by 2.4 ps at SS and 3.9 ps at
+FF, with ``clk_core`` the earlier, on the layout of run signoff-6.
 
-In scan shift both clock ports run from the tester clock at 100 MHz, and
-``scan_en`` is high.
+A skew at the pins moves the crossings' slacks one for one. When ``clk_cfg``
+reaches its pin d later than ``clk_core``, the setup slack of the paths into
+``clk_core`` and the hold slack of the paths into ``clk_cfg`` both lose d.
+When it is d earlier, the other two lose d. We measured the worst slack of the
+register-to-register paths in each direction in a plain OpenSTA session on the
+routed netlist and the sign-off's extraction, with the modes' own
+constraints.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Paths
+     - Check
+     - A0 SS
+     - A0 FF
+     - B0 SS
+     - B0 FF
+   * - ``clk_cfg`` to ``clk_core``
+     - setup
+     - 667.2 ps
+     - 763.1 ps
+     - 667.2 ps
+     - 763.1 ps
+   * - ``clk_cfg`` to ``clk_core``
+     - hold
+     - 74.5 ps
+     - 36.3 ps
+     - 69.5 ps
+     - 31.3 ps
+   * - ``clk_core`` to ``clk_cfg``
+     - setup
+     - 305.8 ps
+     - 364.2 ps
+     - 305.8 ps
+     - 364.2 ps
+   * - ``clk_core`` to ``clk_cfg``
+     - hold
+     - 67.9 ps
+     - 26.9 ps
+     - 64.9 ps
+     - 23.7 ps
+
+The A0 figures are of run signoff-6 and the B0 figures of run eco-b0-3, and a
+session on the hand-off views of run views-2 gives the same figures. The
+tightest is the hold of a counter sampled into ``s_axil_rdata`` at FF, which a
+late ``clk_cfg`` takes away. It is 23.7 ps in B0, whose hold uncertainty is 5
+ps larger, and 26.9 ps in A0. We keep 5 ps of it back, the difference that the
+views check allows between the views and the sign-off, and round down, so the
+budget is 18 ps for both steppings. ``clk_core`` and ``clk_cfg`` must reach the
+block's pins within 18 ps of each other, either way, at every corner. The two
+clock pins are 4.5 um apart on the north edge (Pin map below), so the top can
+end both trees at one point with matched wires. The same budget serves scan
+shift, because a hold check does not depend on the period and shift setup has
+microseconds to spare.
 
 Port timing
 -----------
 
 Every port is registered inside the block, and every budget counts from the
-mean clock arrival at the block's registers.
+mean clock arrival at the block's registers, as above.
 
 .. list-table::
    :header-rows: 1
@@ -85,25 +220,313 @@ mean clock arrival at the block's registers.
      - 30% of the shift period
      - 30% of the shift period
 
+Resets
+------
+
+Both resets are active low and synchronous to their own clock, and each clears
+its own domain alone. The clocks must run while a reset is low. A reset takes
+effect when a rising edge of its clock samples it low, so the shortest reset
+is low across one rising edge, which for ``rst_cfg_n`` is two ``clk_core``
+cycles when the top's reset logic runs on ``clk_core``. The top drives each
+reset from a flop of its own clock, within half a period.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - The top must
+     - Lost
+     - Kept
+   * - ``rst_core_n``
+     - reset the detector with it, or make the detector drop its tile and
+       every request not yet answered
+     - a section partly received, tiles ready or held, records in flight,
+       responses to accepted requests, every counter
+     - the register slave and its transactions
+   * - ``rst_cfg_n``
+     - reset the AXI4-Lite master with it, or make the master give up a
+       transaction whose response has not come
+     - a transaction without its response, and possibly a counter clear
+       accepted before the reset
+     - the whole core domain, which keeps receiving sections and counting
+
+The two resets need no order. At power-up both are held low together for at
+least one ``clk_cfg`` edge and can be released in either order. After a
+reset port returns high, the ports accept transfers from the first cycle. The
+parser needs no reset when the core is reset, as the next section shows.
+
+Parser contract
+---------------
+
+The fronthaul parser sends each section as the interface specification gives
+it (Section format) and marks its first mask beat with the section-start bit,
+``s_axis_tuser[26]``. The bit is valid on every beat. It must be high on the
+first mask beat and low on every other beat, the second mask beat and the
+payload included. The block reads the section ID, symbol and start PRB
+(``s_axis_tuser[25:0]``) on the start beat alone, so the parser may hold them
+over the section or let them change. A parser that holds the whole of
+``s_axis_tuser`` over a section, as it could before the start bit was added,
+must clear bit 26 after the first beat, or every beat starts a new, malformed
+section. With the start bit ``s_axis_tuser`` is 27 bits wide, and
+``det_tile_tag`` stays 26 bits.
+
+The parser must keep ``tvalid`` and its beat, ``tlast`` and ``tuser``
+included, until the beat is accepted, as AXI4-Stream requires. The block finds
+sections by the start bit alone, and this is what lets it recover without a
+reset of the parser:
+
+- after a core reset, the beats of a section that the reset cut are accepted
+  and discarded up to the next start beat, and that start beat begins a whole
+  section;
+- a parser that abandons a section and starts the next one with a start beat
+  loses only the abandoned section, which counts as malformed;
+- a section that ends at an early ``tlast`` is malformed, and the beats after
+  it are discarded up to the next start beat.
+
+A start beat that also carries ``tlast`` is a section of one beat, and is
+malformed.
+
+Discard counter
+---------------
+
+``DISCARD_COUNT`` (offset 0x020) counts the beats accepted and discarded while
+the block waited for a start beat, after a core reset or after the end of a
+section. It lives on ``clk_core`` like the other counters, saturates at
+0xFFFFFFFF, is cleared by any write and by ``rst_core_n``. With a parser that
+keeps to the contract it reads zero, except after a core reset that cut a
+section, so a count that grows without core resets points at the parser.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Event
+     - ``DISCARD_COUNT``
+     - ``MALFORMED_COUNT``
+   * - core reset with the last two payload beats of a section still held by
+       the parser
+     - 2
+     - 0
+   * - core reset between two sections
+     - 0
+     - 0
+   * - section abandoned, next start beat sent
+     - 0
+     - 1
+   * - early ``tlast``, then three beats before the next start beat
+     - 3
+     - 1
+   * - long section, beats after the expected last beat up to its ``tlast``
+     - 0
+     - 1
+
+The beats of a long section after its expected last beat belong to that
+malformed section, so they are not counted as discarded.
+
 Section pacing
 --------------
 
-The detector reads a tile in 512 cycles, plus 3 cycles of read latency and one
-of release turnaround. A section of any mask therefore occupies a half for at
-least that long once it is presented, and the block takes sections at most
-at that rate in steady state. With every beam active a section is 450 beats,
-so the line rate (one section every 637 cycles) never waits, but sections
-offered back to back wait about 66 cycles each. Sparse sections are shorter,
-and at the line rate they can arrive every 320 cycles; the parser must then
-hold them, since ``s_axis_tready`` stays low until a half is free. The parser's
-buffer should be sized for the detector's read time, not for the section
-length.
+The block holds at most two sections, one in each half of the grid, and a
+section takes a half only when the half is free. In steady state it takes
+exactly one section for each tile that the detector reads, whatever the masks.
+A tile is read in 512 cycles at one request per cycle, and with the read
+latency and the release turnaround the block takes at most one section for
+every 520 cycles of detector reading, plus the detector's own delay in issuing
+requests and the release (Timing of a tile, in the interface specification).
+
+At the 2x100GbE line rate a section with every beam active arrives every 637
+cycles and never waits. Full sections offered back to back wait for a half,
+and the ``backtoback`` run of the testbench measured a wait of 76 cycles at
+most (run release-1). Sparse sections are short but take as long to read, so at
+the line rate they can arrive faster than the detector drains them. A start
+beat offered just after the previous section was taken can wait for a half for
+a whole tile read, and the tile's ready delay of up to 10 cycles, with
+``s_axis_tready`` low all that time. The parser therefore paces sections to
+one per tile read, about 470 ns at 520 cycles, and sizes its buffer for that
+wait, not for the section length.
+
+Pin map
+-------
+
+The pins are frozen at those of the A0 layout first handed off (run
+signoff-4), so a top that was floorplanned on that hand-off needs no change
+at the block's edges. All 852 signal pins of that layout keep their places and
+layers. The one new pin, the section-start bit ``s_axis_tuser[26]``, was placed
+by the pin placer on the north edge, on M5 at 207.08 um, beside
+``s_axis_tlast``. The M6 and M7 pin shapes come out 1 nm longer at one end
+than in the earlier abstract, which a router will not notice but a comparison
+of the two LEF files will show.
+
+Positions are along the edge, from the die's west end for the north and south
+edges and from its south end for the west edge. Signal pins sit on M5 and M7 on
+the north and south edges and on M4 and M6 on the west edge. The east edge has
+no pins.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Ports
+     - Pins
+     - Layers
+     - Span
+   * - north
+     - ``s_axis_tdata``
+     - 256
+     - M5, M7
+     - 170.03 to 214.29 um
+   * - north
+     - ``s_axis_tuser``, ``s_axis_tlast``, ``s_axis_tvalid``,
+       ``s_axis_tready``
+     - 30
+     - M5, M7
+     - 192.78 to 207.25 um
+   * - north
+     - ``clk_cfg``, ``rst_cfg_n``, ``rst_core_n``, ``clk_core``
+     - 4
+     - M5, M7
+     - 216.34 to 220.82 um
+   * - south
+     - ``det_req_*``, ``det_tile_*``
+     - 39
+     - M5, M7
+     - 184.24 to 205.74 um
+   * - south
+     - ``det_rsp_valid``
+     - 1
+     - M7
+     - 205.46 um
+   * - south
+     - ``det_rsp_data``
+     - 384
+     - M5, M7
+     - 158.70 to 195.09 um
+   * - west
+     - ``s_axil_*``
+     - 106
+     - M4, M6
+     - 99.18 to 110.12 um
+   * - west
+     - ``scan_*``
+     - 33
+     - M4, M6
+     - 2.19 to 15.12 um
+
+All figures are from the routed layout of run signoff-6, and B0 has the same
+pins. The supply pins are the M9 straps, 1.6 um wide and 108 um long across the
+core, 32 of ``VDD`` from 12.29 to 430.79 um and 33 of ``VSS`` from 5.54 to
+437.54 um, at a pitch of 13.5 um, which the top joins to its own grid. Signals
+route on M1 to M7 inside the block, and M8 and M9 carry its power.
 
 Power
 -----
 
-The block has one supply and one ground. M8 and M9 carry its straps; the
-block's supply pins are its M9 straps, which the top joins. The block's own static drop is limited to 3% of the supply at
-the workload's power with 5 mW for each SRAM; the README gives the measured
-figure. The top's own drop adds to
-this, so the top must budget its grid for its own share of the rail.
+The block has one supply and one ground, at 0.7 V. The sign-off's power
+figure is taken at TT on the testbench's ``workload`` run, with every beam
+active at the line rate and the detector reading every record.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - Power
+     - Run
+   * - clock network
+     - 2.73 mW
+     - signoff-6
+   * - flops and latches
+     - 6.02 mW
+     - signoff-6
+   * - logic
+     - 9.54 mW
+     - signoff-6
+   * - SRAMs
+     - 98.97 mW
+     - signoff-6
+   * - total
+     - 117.26 mW
+     - signoff-6
+
+The SRAMs are 84% of the total. Their figure is an estimate: it is the
+specification's 5 mW for each SRAM at full access, 60 mW for the twelve, on top
+of 39.0 mW that the kit's SRAM model itself gives at the workload's activity.
+Leakage is 1.6 mW of the total. Four blocks draw about 469 mW, or 670 mA
+at 0.7 V.
+
+Static drop
+-----------
+
+The specification's limit is 3% of the supply per rail, and in a hierarchy the
+levels' drops add, so the top may spend on its own grid only what the block
+leaves. The block's drop is measured by the sign-off at the workload's power,
+from ideal supplies at its M9 pins.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rail
+     - Limit
+     - Block
+     - Left to the top
+     - Run
+   * - ``VDD``
+     - 3% (21 mV)
+     - 0.98% (6.9 mV)
+     - 2.0% (14.1 mV)
+     - release-1
+   * - ``VSS``
+     - 3% (21 mV)
+     - 0.76% (5.3 mV)
+     - 2.2% (15.7 mV)
+     - release-1
+
+The top's drop counts from its supply to the block's M9 pins, with all four
+blocks drawing their workload power and every strap of the block joined.
+
+B0
+--
+
+B0 is the A0 layout with an ECO of hold and transition repair for the revised
+clock-jitter and aging guidance. Its pins, abstract, clock trees, SRAMs and
+scan order are those of A0, so the top's floorplan and grid do not change, and
+its views have the same names in ``build/fhrx_b0/views/``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - A0
+     - B0
+   * - hold uncertainty
+     - 5 ps
+     - 10 ps
+   * - data transition limit
+     - 120 ps
+     - 90 ps
+   * - worst setup slack, SS
+     - 42.9 ps
+     - 42.9 ps
+   * - worst hold slack, FF, at the stepping's uncertainty
+     - 14.1 ps
+     - 9.1 ps
+   * - worst data transition, SS
+     - 93.2 ps
+     - 84.8 ps
+   * - cells changed by the ECO
+     -
+     - 12 added, 6 of them for hold, and 3 resized, none moved
+   * - power on the workload
+     - 117.26 mW
+     - 117.26 mW
+   * - static drop, ``VDD``
+     - 0.98%
+     - 0.98%
+   * - clock skew budget at the pins
+     - 18 ps
+     - 18 ps
+
+The A0 figures are of run signoff-6 and the B0 figures of run eco-b0-3, except
+the static drop, which is of run release-1.
+
+A top that integrates B0 reads B0's views and times the block with B0's
+hand-off constraints, which carry the 10 ps hold uncertainty and the 90 ps
+transition limit.
