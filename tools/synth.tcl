@@ -67,7 +67,11 @@ foreach word $parameters {
     lappend options -parameter $word
 }
 read_rtl -top fhrx {*}$options {*}$rtl_files
-read_sdc -read_dir /opt/signoff constraints/fhrx_func.sdc
+set sdc_file constraints/fhrx_func.sdc
+if {[info exists env(SYNTH_SDC)]} {
+    set sdc_file $env(SYNTH_SDC)
+}
+read_sdc -read_dir /opt/signoff $sdc_file
 
 # Clock gates whose enable is constant would be swept, so every gate is held.
 set clock_gates [get_cells -hierarchical *u_icg]

@@ -14,13 +14,16 @@ EQUIV = eqcheck
 PYTHON ?= python3
 
 # synthesis
-SYNTH_DIR = build/synth
+# A grade of the block names its own folder, RTL copy and constraints.
+SYNTH_DIR ?= build/synth
+SYNTH_SDC ?= constraints/fhrx_func.sdc
+SYNTH_SDC_SOURCED ?=
 
 synth: $(SYNTH_DIR)/fhrx.v
 
-$(SYNTH_DIR)/fhrx.v: $(RTL_FILES) constraints/fhrx_func.sdc tools/synth.tcl
+$(SYNTH_DIR)/fhrx.v: $(RTL_FILES) $(SYNTH_SDC) $(SYNTH_SDC_SOURCED) tools/synth.tcl
 	@mkdir -p $(SYNTH_DIR)
-	SYNTH_THREADS=$(THREADS) $(SYNTH) tools/synth.tcl $(SYNTH_DIR) $(PARAMETERS) $(RTL_FILES) \
+	SYNTH_THREADS=$(THREADS) SYNTH_SDC=$(SYNTH_SDC) $(SYNTH) tools/synth.tcl $(SYNTH_DIR) $(PARAMETERS) $(RTL_FILES) \
 		> $(SYNTH_DIR)/synth.log 2>&1 || { tail -20 $(SYNTH_DIR)/synth.log; exit 1; }
 	@grep -h "\[FLOW-040\]" $(SYNTH_DIR)/synth.log
 	@cat $(SYNTH_DIR)/vt.txt
@@ -30,9 +33,10 @@ $(SYNTH_DIR)/fhrx.v: $(RTL_FILES) constraints/fhrx_func.sdc tools/synth.tcl
 # synthesized netlist stands in until the Makefile names it.
 EQUIV_NETLIST ?= $(SYNTH_DIR)/fhrx.v
 EQUIV_WALL ?= 1800
+EQUIV_WORK ?= build/equiv
 
 equiv: $(EQUIV_NETLIST) $(SYNTH_DIR)/fhrx.v
-	GATESYN="$(SYNTH)" EQCHECK="$(EQUIV)" $(PYTHON) tools/equiv.py --netlist $(EQUIV_NETLIST) --work build/equiv \
+	GATESYN="$(SYNTH)" EQCHECK="$(EQUIV)" $(PYTHON) tools/equiv.py --netlist $(EQUIV_NETLIST) --work $(EQUIV_WORK) \
 		--stages $(SYNTH_DIR)/stages $(addprefix --param ,$(PARAMETERS)) \
 		--threads $(THREADS) --wall $(EQUIV_WALL) $(RTL_FILES)
 

@@ -1,7 +1,8 @@
 # Four-state reset check of the RTL in the simulator, for checks/checks.mk
 
 XCHECK_DIR ?= $(BUILD)/xcheck
-XCHECK_FILES = $(PYTHON) checks/xcheck_files.py --design design.json \
+XCHECK_DESIGN ?= design.json
+XCHECK_FILES = $(PYTHON) checks/xcheck_files.py --design $(XCHECK_DESIGN) \
 	--kit-models $(FLOW_HOME)/platforms/asap7/verilog/stdcell
 XCHECK_RUN = poppy sim --top fhrx_xcheck_tb --seed 1 --threads $(THREADS) --build-threads $(THREADS)
 XCHECK_DOCTORED = $(XCHECK_DIR)/doctored/fhrx_tile_ctrl.sv
