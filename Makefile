@@ -9,15 +9,46 @@ THREADS := 4
 export THREADS
 
 BUILD := build
-RESULTS := $(BUILD)/fhrx
+A0_RESULTS := $(BUILD)/fhrx
+
+# GRADE=1228 builds the 1228.8 MHz grade in folders of its own, from a copy of
+# the RTL with the grade's patch, with its own constraints and settings.
+GRADE ?=
+ifeq ($(GRADE),)
+SIGNOFF_CONFIG := signoff/fhrx.toml
+RESULTS := $(A0_RESULTS)
+SYNTH_DIR := $(BUILD)/synth
+CONSTRAINTS := constraints/fhrx_func.sdc
+SHIFT_CONSTRAINTS := constraints/fhrx_shift.sdc
+GRADE_SETTINGS :=
+else ifeq ($(GRADE),1228)
+SIGNOFF_CONFIG := signoff/fhrx-1228.toml
+RESULTS := $(BUILD)/fhrx_1228
+SYNTH_DIR := $(BUILD)/synth_1228
+GRADE_RTL := $(BUILD)/rtl_1228
+RTL_FILES := $(addprefix $(GRADE_RTL)/,$(notdir $(sort $(wildcard rtl/*.sv))))
+CONSTRAINTS := constraints/fhrx_1228_func.sdc constraints/fhrx_func.sdc
+SHIFT_CONSTRAINTS := constraints/fhrx_1228_shift.sdc constraints/fhrx_shift.sdc
+GRADE_SETTINGS := flow/settings_1228.tcl
+EQUIV_WORK := $(BUILD)/equiv_1228
+XCHECK_DESIGN := design-1228.json
+XCHECK_DIR := $(BUILD)/xcheck_1228
+else
+$(error GRADE is empty for A0 or 1228)
+endif
+
 LOGS := $(RESULTS)/logs
 REPORTS := $(RESULTS)/reports
 export RESULTS_DIR := $(RESULTS)
+export SDC_FILE := $(firstword $(CONSTRAINTS))
+export SHIFT_SDC_FILE := $(firstword $(SHIFT_CONSTRAINTS))
+export GRADE_SETTINGS
+SYNTH_SDC := $(firstword $(CONSTRAINTS))
+SYNTH_SDC_SOURCED := $(wordlist 2,9,$(CONSTRAINTS))
 
-SYNTH_NETLIST := $(BUILD)/synth/fhrx.v
+SYNTH_NETLIST := $(SYNTH_DIR)/fhrx.v
 EQUIV_NETLIST := $(RESULTS)/3_place.v
-SETTINGS := flow/settings.tcl flow/load.tcl
-CONSTRAINTS := constraints/fhrx_func.sdc
+SETTINGS := flow/settings.tcl flow/load.tcl $(GRADE_SETTINGS)
 
 include tools/tools.mk
 include checks/checks.mk
@@ -119,7 +150,7 @@ route: $(RESULTS)/5_route.odb
 final: $(RESULTS)/6_final.odb
 
 # Clock tree to GDS: inputs beyond the stage scripts, the GDS and its picture
-$(RESULTS)/4_cts.sum $(RESULTS)/5_route.sum $(RESULTS)/6_final.sum: flow/scenes.tcl constraints/fhrx_shift.sdc
+$(RESULTS)/4_cts.sum $(RESULTS)/5_route.sum $(RESULTS)/6_final.sum: flow/scenes.tcl $(SHIFT_CONSTRAINTS)
 
 $(RESULTS)/6_final.def $(RESULTS)/6_final.v $(RESULTS)/6_final.spef: $(RESULTS)/6_final.odb
 
@@ -142,8 +173,8 @@ gds: $(RESULTS)/6_final.gds $(REPORTS)/6_final.png
 # files are named by their absolute paths, which no rule builds. Its results
 # stay in their own folder.
 ECO_RESULTS := $(BUILD)/fhrx_b0
-ECO_BASE := $(abspath $(RESULTS))/6_final
-ECO_INPUTS := eco/b0/eco.tcl tools/timing_extract.tcl eco/b0/fhrx_func.sdc eco/b0/fhrx_shift.sdc $(CONSTRAINTS) \
+ECO_BASE := $(abspath $(A0_RESULTS))/6_final
+ECO_INPUTS := eco/b0/eco.tcl tools/timing_extract.tcl eco/b0/fhrx_func.sdc eco/b0/fhrx_shift.sdc constraints/fhrx_func.sdc \
 	constraints/fhrx_shift.sdc flow/settings.tcl flow/scenes.tcl
 
 # One run of the script writes all four, so they are one grouped target and
@@ -152,7 +183,8 @@ $(ECO_RESULTS)/7_eco.odb $(ECO_RESULTS)/7_eco.def $(ECO_RESULTS)/7_eco.v $(ECO_R
 		$(ECO_BASE).odb $(ECO_INPUTS)
 	@mkdir -p $(ECO_RESULTS)/logs
 	@echo "eco: B0"
-	BASE_DIR=$(RESULTS) RESULTS_DIR=$(ECO_RESULTS) $(PNR) eco/b0/eco.tcl > $(ECO_RESULTS)/logs/7_eco.log 2>&1 \
+	BASE_DIR=$(A0_RESULTS) RESULTS_DIR=$(ECO_RESULTS) SDC_FILE=constraints/fhrx_func.sdc \
+		SHIFT_SDC_FILE=constraints/fhrx_shift.sdc GRADE_SETTINGS= $(PNR) eco/b0/eco.tcl > $(ECO_RESULTS)/logs/7_eco.log 2>&1 \
 		|| { tail -40 $(ECO_RESULTS)/logs/7_eco.log; exit 1; }
 	@cat $(ECO_RESULTS)/reports/7_eco.txt
 
@@ -167,6 +199,30 @@ eco-gds: $(ECO_RESULTS)/7_eco.gds
 .PHONY: eco eco-gds
 # end of B0 ECO
 
+# 1228.8 MHz grade
+# Its RTL is a copy of rtl/ with the grade's patch, so that A0's sources stay
+# as released. A file is replaced only when its content changes, so that
+# synthesis is not redone for new dates alone, and the copy is made again at
+# each call.
+RTL_1228 := $(BUILD)/rtl_1228
+RTL_SOURCES := $(sort $(wildcard rtl/*.sv))
+
+$(addprefix $(RTL_1228)/,$(notdir $(RTL_SOURCES))) &: $(RTL_SOURCES) grade/1228/rtl.patch
+	@rm -rf $(RTL_1228).new && mkdir -p $(RTL_1228).new/rtl $(RTL_1228)
+	@cp $(RTL_SOURCES) $(RTL_1228).new/rtl/
+	patch -p1 -s -d $(RTL_1228).new < grade/1228/rtl.patch
+	@for file in $(RTL_1228).new/rtl/*.sv; do \
+		cmp -s $$file $(RTL_1228)/$$(basename $$file) || cp $$file $(RTL_1228)/; done
+	@rm -rf $(RTL_1228).new
+
+rtl-1228: $(addprefix $(RTL_1228)/,$(notdir $(RTL_SOURCES)))
+
+# The grade's flow, checks and targets are the top's with GRADE=1228.
+grade-%: rtl-1228
+	$(MAKE) GRADE=1228 $*
+
+.PHONY: rtl-1228
+
 # hand-off views
 # A0's views come from the signed-off layout and B0's from the ECO, each in a
 # folder of its own with the same file names. The layouts are named by their
@@ -174,7 +230,7 @@ eco-gds: $(ECO_RESULTS)/7_eco.gds
 # and stops if one is missing.
 VIEW_CORNERS := ss tt ff
 VIEW_MODES := func shift
-VIEWS_A0 := $(RESULTS)/views
+VIEWS_A0 := $(A0_RESULTS)/views
 VIEWS_B0 := $(ECO_RESULTS)/views
 
 # $(call view_files,FOLDER)
@@ -232,8 +288,8 @@ $(2)/fhrx_%.lib: $(3).odb $(2)/fhrx_%.spef $(2)/fhrx_func_%.sdc flow/views.tcl f
 		VIEW=model VIEW_CORNER=$$* VIEW_LIBRARY=$(strip $(6)) VIEW_DATABASE=$(3).odb VIEW_DIR=$(2))
 endef
 
-$(eval $(call views,A0,$(VIEWS_A0),$(abspath $(RESULTS))/6_final,\
-	constraints/fhrx_func.sdc,constraints/fhrx_shift.sdc,fhrx,$(LOGS)))
+$(eval $(call views,A0,$(VIEWS_A0),$(abspath $(A0_RESULTS))/6_final,\
+	constraints/fhrx_func.sdc,constraints/fhrx_shift.sdc,fhrx,$(A0_RESULTS)/logs))
 $(eval $(call views,B0,$(VIEWS_B0),$(abspath $(ECO_RESULTS))/7_eco,\
 	eco/b0/fhrx_func.sdc constraints/fhrx_func.sdc,eco/b0/fhrx_shift.sdc constraints/fhrx_shift.sdc,\
 	fhrx_b0,$(ECO_RESULTS)/logs))
@@ -248,8 +304,8 @@ VIEWS_TOLERANCE_PS := 5
 VIEWS_CHECK = $(PYTHON) checks/views_check.py --sta "$(STA)" --tolerance-ps $(VIEWS_TOLERANCE_PS) --jobs 3
 
 views-check-a0: views-a0
-	$(VIEWS_CHECK) --stepping A0 --views $(VIEWS_A0) --layout $(RESULTS)/6_final.def \
-		--report $(BUILD)/signoff/fhrx/report.json --out $(RESULTS)/views_check
+	$(VIEWS_CHECK) --stepping A0 --views $(VIEWS_A0) --layout $(A0_RESULTS)/6_final.def \
+		--report $(BUILD)/signoff/fhrx/report.json --out $(A0_RESULTS)/views_check
 
 views-check-b0: views-b0
 	$(VIEWS_CHECK) --stepping B0 --views $(VIEWS_B0) --layout $(ECO_RESULTS)/7_eco.def \
@@ -274,15 +330,15 @@ views-check-selftest: views-a0
 		&& { echo "views check self-test: no budget was changed"; exit 1; } || true
 	@sed 's/"hold_slack_shift_FF_ns": [-0-9][-0-9.e]*/"hold_slack_shift_FF_ns": "pending"/' \
 		$(BUILD)/signoff/fhrx/report.json > $(VIEWS_BAD)/report.json
-	@if $(VIEWS_CHECK) --stepping A0 --views $(VIEWS_BAD)/views --layout $(RESULTS)/6_final.def \
+	@if $(VIEWS_CHECK) --stepping A0 --views $(VIEWS_BAD)/views --layout $(A0_RESULTS)/6_final.def \
 			--report $(VIEWS_BAD)/report.json --out $(VIEWS_BAD)/check --corners "ss tt" --modes func \
 			> $(VIEWS_BAD)/check.txt 2>&1; then \
 		cat $(VIEWS_BAD)/check.txt; echo "views check passed bad views"; exit 1; fi
-	@if $(VIEWS_CHECK) --stepping A0 --views $(VIEWS_BAD)/views --layout $(RESULTS)/6_final.def \
+	@if $(VIEWS_CHECK) --stepping A0 --views $(VIEWS_BAD)/views --layout $(A0_RESULTS)/6_final.def \
 			--report $(VIEWS_BAD)/report.json --out $(VIEWS_BAD)/check_figure --corners ff --modes shift \
 			>> $(VIEWS_BAD)/check.txt 2>&1; then \
 		cat $(VIEWS_BAD)/check.txt; echo "views check passed a sign-off figure that is not a number"; exit 1; fi
-	@if $(VIEWS_CHECK) --stepping A0 --views $(VIEWS_BAD)/views_cut --layout $(RESULTS)/6_final.def \
+	@if $(VIEWS_CHECK) --stepping A0 --views $(VIEWS_BAD)/views_cut --layout $(A0_RESULTS)/6_final.def \
 			--report $(BUILD)/signoff/fhrx/report.json --out $(VIEWS_BAD)/check_cut --corners ff --modes func \
 			>> $(VIEWS_BAD)/check.txt 2>&1; then \
 		cat $(VIEWS_BAD)/check.txt; echo "views check passed a netlist cut short"; exit 1; fi
@@ -315,7 +371,7 @@ check-floorplan-selftest:
 ci-flow: $(RESULTS)/3_place.odb check-floorplan
 
 early: $(RESULTS)/3_place.def
-	signoff run signoff/fhrx.toml --early $<
+	signoff run $(SIGNOFF_CONFIG) --early $<
 
 # sign-off of the sources alone: lock, design, testbench and mutants
 bench:
@@ -328,7 +384,8 @@ model-test:
 	$(PYTHON) -m pytest -q model
 
 # The CI's steps, each a target of its own; .ci/run counts them.
-CI_STEPS := bench model-test ci-flow equiv equiv-selftest early check-floorplan-selftest
+CI_STEPS := bench model-test ci-flow equiv equiv-selftest early check-floorplan-selftest \
+	grade-ci-flow grade-early
 
 ci: $(CI_STEPS)
 

@@ -1,11 +1,17 @@
 # Duduk-FHRX functional mode, in ps and fF
 
 # clocks
-create_clock -name clk_core -period 904 [get_ports clk_core]
+# The core period in ps is A0's unless a grade's constraints set it before
+# they read this file.
+if {![info exists ::fhrx_core_period]} {
+    set ::fhrx_core_period 904
+}
+set core_period $::fhrx_core_period
+create_clock -name clk_core -period $core_period [get_ports clk_core]
 
 # clk_cfg is clk_core divided by two outside the block, with every rising edge
 # on a rising edge of clk_core, so both clocks start at 0 and are timed together.
-create_clock -name clk_cfg -period 1808 [get_ports clk_cfg]
+create_clock -name clk_cfg -period [expr {2 * $core_period}] [get_ports clk_cfg]
 
 # propagated once the tree is built
 if {[info exists ::clock_tree_built] && $::clock_tree_built} {
@@ -71,14 +77,14 @@ set_output_delay {*}$cfg_clock -max 900 $register_outputs
 set_output_delay {*}$cfg_clock -min 0 $register_outputs
 
 # resets, half a period of their own clock
-set_input_delay {*}$core_clock -max 452 [get_ports rst_core_n]
+set_input_delay {*}$core_clock -max [expr {$core_period / 2.0}] [get_ports rst_core_n]
 set_input_delay {*}$core_clock -min 0 [get_ports rst_core_n]
-set_input_delay {*}$cfg_clock -max 904 [get_ports rst_cfg_n]
+set_input_delay {*}$cfg_clock -max $core_period [get_ports rst_cfg_n]
 set_input_delay {*}$cfg_clock -min 0 [get_ports rst_cfg_n]
 
 # scan ports, half a core period
 set scan_inputs [get_ports -filter "direction == input" scan_*]
-set_input_delay {*}$core_clock -max 452 $scan_inputs
+set_input_delay {*}$core_clock -max [expr {$core_period / 2.0}] $scan_inputs
 set_input_delay {*}$core_clock -min 0 $scan_inputs
-set_output_delay {*}$core_clock -max 452 [get_ports scan_out*]
+set_output_delay {*}$core_clock -max [expr {$core_period / 2.0}] [get_ports scan_out*]
 set_output_delay {*}$core_clock -min 0 [get_ports scan_out*]

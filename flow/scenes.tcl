@@ -11,7 +11,7 @@ foreach corner {SS FF} {
 }
 
 set mode_sdc(func) $sdc_file
-set mode_sdc(shift) constraints/fhrx_shift.sdc
+set mode_sdc(shift) $shift_sdc_file
 set scenes {func_ss func_ff shift_ss shift_ff}
 
 proc read_modes {} {

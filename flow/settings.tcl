@@ -52,6 +52,10 @@ set sdc_file constraints/fhrx_func.sdc
 if {[info exists ::env(SDC_FILE)]} {
     set sdc_file $::env(SDC_FILE)
 }
+set shift_sdc_file constraints/fhrx_shift.sdc
+if {[info exists ::env(SHIFT_SDC_FILE)]} {
+    set shift_sdc_file $::env(SHIFT_SDC_FILE)
+}
 
 # floorplan
 set site_name asap7sc7p5t
@@ -164,4 +168,9 @@ proc with_scan_enable_switching {script} {
         set_mode func
     }
     return -options $options $result
+}
+
+# A grade of the block changes settings in a file of its own.
+if {[info exists ::env(GRADE_SETTINGS)] && $::env(GRADE_SETTINGS) ne ""} {
+    source $::env(GRADE_SETTINGS)
 }
