@@ -50,67 +50,84 @@ what = "unread_input"
 names = ["s_axil_awaddr[0]", "s_axil_awaddr[1]", "s_axil_araddr[0]", "s_axil_araddr[1]", "s_axil_wdata", "s_axil_wstrb"]
 reason = "registers are word addressed and every writable register is a counter that any write clears, so the low address bits, the write data and the strobes are ignored by specification"
 
-# Test faults, one for each design review row that a testbench run covers
+# Test faults, one for each design review row that a testbench run covers.
+# They patch rtl/, so each copies the grade's RTL again.
 [[fault]]
+build = "make rtl-1228"
 patch = "tests/faults/workload.patch"
 fails = "bench:run/test=workload"
 
 [[fault]]
+build = "make rtl-1228"
 patch = "tests/faults/backtoback.patch"
 fails = "bench:run/test=backtoback"
 
 [[fault]]
+build = "make rtl-1228"
 patch = "tests/faults/release.patch"
 fails = "bench:run/test=release"
 
 [[fault]]
+build = "make rtl-1228"
 patch = "tests/faults/release_early_free.patch"
 fails = "bench:run/test=release"
 
 [[fault]]
+build = "make rtl-1228"
 patch = "tests/faults/release_one_beam.patch"
 fails = "bench:run/test=release"
 
 [[fault]]
+build = "make rtl-1228"
 patch = "tests/faults/conflict.patch"
 fails = "bench:run/test=conflict"
 
 [[fault]]
+build = "make rtl-1228"
 patch = "tests/faults/reset_core.patch"
 fails = "bench:run/test=reset_core"
 
 [[fault]]
+build = "make rtl-1228"
 patch = "tests/faults/reset_core_leftovers.patch"
 fails = "bench:run/test=reset_core"
 
 [[fault]]
+build = "make rtl-1228"
 patch = "tests/faults/reset_cfg.patch"
 fails = "bench:run/test=reset_cfg"
 
 [[fault]]
+build = "make rtl-1228"
 patch = "tests/faults/latency.patch"
 fails = "bench:run/test=latency"
 
 [[fault]]
+build = "make rtl-1228"
 patch = "tests/faults/malformed.patch"
 fails = "bench:run/test=malformed"
 
 [[fault]]
+build = "make rtl-1228"
 patch = "tests/faults/malformed_window_end.patch"
 fails = "bench:run/test=malformed"
 
 [[fault]]
+build = "make rtl-1228"
 patch = "tests/faults/malformed_mask1_start.patch"
 fails = "bench:run/test=malformed"
 
 [[fault]]
+build = "make rtl-1228"
 patch = "tests/faults/regs.patch"
 fails = "bench:run/test=regs"
 
 [[fault]]
+build = "make rtl-1228"
 patch = "tests/faults/random.patch"
 fails = "bench:run/test=random,seed=2,line_rate"
 
 [[fault]]
+build = "make rtl-1228"
 patch = "tests/faults/case.patch"
 fails = "bench:run/test=case"
