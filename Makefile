@@ -294,9 +294,17 @@ $(eval $(call views,B0,$(VIEWS_B0),$(abspath $(ECO_RESULTS))/7_eco,\
 	eco/b0/fhrx_func.sdc constraints/fhrx_func.sdc,eco/b0/fhrx_shift.sdc constraints/fhrx_shift.sdc,\
 	fhrx_b0,$(ECO_RESULTS)/logs))
 
+# The grade's views come from its own layout, whichever GRADE make runs with.
+GRADE_1228_RESULTS := $(BUILD)/fhrx_1228
+VIEWS_1228 := $(GRADE_1228_RESULTS)/views
+$(eval $(call views,grade-1228,$(VIEWS_1228),$(abspath $(GRADE_1228_RESULTS))/6_final,\
+	constraints/fhrx_1228_func.sdc constraints/fhrx_func.sdc,constraints/fhrx_1228_shift.sdc constraints/fhrx_shift.sdc,\
+	fhrx_1228,$(GRADE_1228_RESULTS)/logs))
+
 views-a0: $(call view_files,$(VIEWS_A0))
 views-b0: $(call view_files,$(VIEWS_B0))
-views: views-a0 views-b0
+views-1228: $(call view_files,$(VIEWS_1228))
+views: views-a0 views-b0 views-1228
 
 # Each corner and mode of the views is timed by OpenSTA alone and compared
 # with the sign-off's worst slacks of the same layout.
@@ -311,7 +319,11 @@ views-check-b0: views-b0
 	$(VIEWS_CHECK) --stepping B0 --views $(VIEWS_B0) --layout $(ECO_RESULTS)/7_eco.def \
 		--report $(BUILD)/signoff/fhrx-b0/report.json --out $(ECO_RESULTS)/views_check
 
-views-check: views-check-a0 views-check-b0
+views-check-1228: views-1228
+	$(VIEWS_CHECK) --stepping grade-1228 --views $(VIEWS_1228) --layout $(GRADE_1228_RESULTS)/6_final.def \
+		--report $(BUILD)/signoff/fhrx-1228/report.json --out $(GRADE_1228_RESULTS)/views_check
+
+views-check: views-check-a0 views-check-b0 views-check-1228
 
 # The check must fail on A0's views with the ingress budget 100 ps later, with
 # a view missing, with a sign-off figure that is not a number, and with a
@@ -348,7 +360,8 @@ views-check-selftest: views-a0
 	@grep "^FAIL" $(VIEWS_BAD)/check.txt
 	@echo "views check fails a moved budget, a missing view, a sign-off figure that is not a number and a timer without figures"
 
-.PHONY: views views-a0 views-b0 views-check views-check-a0 views-check-b0 views-check-selftest
+.PHONY: views views-a0 views-b0 views-1228 views-check views-check-a0 views-check-b0 views-check-1228 \
+	views-check-selftest
 
 # floorplan and scan targets on a placed layout
 CHECK_FLOORPLAN = $(PYTHON) flow/check_floorplan.py --settings flow/settings.tcl
@@ -395,9 +408,10 @@ model:
 
 # The whole sign-off: the flow to GDS, the sign-off command, the project's own
 # checks of the targets that the command does not measure, then the B0 ECO on
-# the signed-off layout, its own sign-off and own checks, and the hand-off
-# views of both with their plain timing check. SIGNOFF_FLAGS passes --release
-# or --record to both sign-off runs.
+# the signed-off layout, its own sign-off and own checks, then the 1228.8 MHz
+# grade's layout, sign-off and own checks, and the hand-off views of all three
+# with their plain timing check. SIGNOFF_FLAGS passes --release or --record to
+# every sign-off run.
 SIGNOFF_FLAGS ?=
 
 # Each planted fault builds the testbench on its own, at about 3 GB a
@@ -412,6 +426,9 @@ signoff: all
 	signoff run signoff/fhrx-b0.toml -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/fhrx-b0 $(SIGNOFF_FLAGS)
 	$(MAKE) own-checks CHECK_DEF=$(ECO_RESULTS)/7_eco.def CHECK_SPEF=$(ECO_RESULTS)/7_eco.spef \
 		CHECKS_DIR=$(ECO_RESULTS)/checks
+	$(MAKE) grade-all
+	signoff run signoff/fhrx-1228.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
+	$(MAKE) grade-own-checks
 	$(MAKE) views-check
 
 clean:
