@@ -398,7 +398,7 @@ model-test:
 
 # The CI's steps, each a target of its own; .ci/run counts them.
 CI_STEPS := bench model-test ci-flow equiv equiv-selftest early check-floorplan-selftest \
-	grade-ci-flow grade-early
+	grade-ci-flow grade-early lockstep lockstep-selftest
 
 ci: $(CI_STEPS)
 
@@ -429,6 +429,7 @@ signoff: all
 	$(MAKE) grade-all
 	signoff run signoff/fhrx-1228.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 	$(MAKE) grade-own-checks
+	$(MAKE) lockstep
 	$(MAKE) views-check
 
 clean:

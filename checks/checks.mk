@@ -78,6 +78,9 @@ clock-trees-selftest:
 # four-state reset simulation
 include tools/xcheck.mk
 
+# the grade's RTL against A0's, output by output
+include tools/lockstep.mk
+
 # Every check runs, and the target fails if any did.
 own-checks:
 	@failed=""; \
