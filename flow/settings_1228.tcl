@@ -1,9 +1,15 @@
 # Duduk-FHRX 1228.8 MHz grade: settings that differ from A0's, by stage
 
 # repair
-# Data slew is repaired to 78 ps, 13% inside the grade's 90 ps limit, since
-# routing added up to 12 ps to A0's placed estimates.
-set slew_margin 13
+# Setup is repaired 25 ps beyond zero. With the A0 settings the worst paths
+# of the grade's layouts came out between +26 and +43 ps at the sign-off,
+# depending on the synthesized netlist alone.
+set setup_margin 25
+
+# Data slew is repaired to 84 ps, 7% inside the grade's 90 ps limit. The routed
+# repair holds its target on extracted wires: aimed at 78 ps, the worst pin read
+# 77.8 ps at the sign-off.
+set slew_margin 7
 
 # Hold is repaired to 4 ps beyond the grade's 10 ps uncertainty. The sign-off
 # read A0's worst hold 0.5 ps below the flow's.
