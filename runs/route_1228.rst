@@ -1,0 +1,149 @@
+Runs route-1228-1 to route-1228-8: closing the 1228.8 MHz grade
+===============================================================
+
+The grade's layouts use the A0 outline, SRAM places, pins and flow, with the
+grade's constraints (813 ps) from synthesis on. Each run was taken to the
+routed layout, since the flow reaches it in about five minutes, and the
+deciding ones were timed by the sign-off's timing groups (``signoff run
+signoff/fhrx-1228.toml -D layout=... --only timing``). Runs differ by one
+change each, named in the table. The flow's timing is its own extraction; the
+sign-off columns are the sign-off's, at SS for setup and FF for hold with the
+grade's 10 ps uncertainty.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Change
+     - Placed WNS
+     - Routed WNS (flow)
+     - Setup, sign-off
+     - Hold, sign-off
+     - Utilization
+     - Hold cells
+     - SLVT
+   * - route-1228-1
+     - A0's RTL, synthesized and repaired against 813 ps; slew target
+       78 ps, hold margin 4 ps
+     - -10.3
+     - +33.2
+     - +39.7 (``s_axis_tvalid``)
+     - +8.5
+     - 53.54%
+     - 7.00%
+     -
+   * - route-1228-2
+     - RTL patch with ``read_select`` in ten flops, ``prb`` in three and
+       the ingress enables without tvalid
+     - -58.0
+     - +24.2
+     - +26.0 (``mask_select`` to ``group_base_q``)
+     - +6.1
+     - 52.91%
+     - 5.47%
+     - 2.80%
+   * - route-1228-3
+     - the ingress enables alone
+     - -36.6
+     - +26.5
+     - +30.2 (``read_select`` to ``group_base_q``)
+     - +6.6
+     - 53.08%
+     - 5.84%
+     - 2.89%
+   * - route-1228-4
+     - setup repaired to a 25 ps margin
+     - -36.6
+     - +36.4
+     - +44.7 (``read_select`` to ``group_base_q``)
+     - +6.2
+     - 53.49%
+     - 5.69%
+     - 4.42%
+   * - route-1228-5
+     - slew target 84 ps
+     - -96.0
+     - +51.1
+     - see signoff-1228-2
+     -
+     - 53.42%
+     - 5.34%
+     - 12.80%
+   * - route-1228-6
+     - power and area recovery after setup repair
+     - -96.0
+     - +37.0
+     -
+     -
+     - 53.57%
+     - 5.30%
+     - 13.64%
+   * - route-1228-7
+     - synthesis aimed at the whole period, not 90%
+     - -64.4
+     - +40.3
+     -
+     -
+     - 53.69%
+     - 5.52%
+     - 4.81%
+   * - route-1228-8
+     - setup margin 10 ps instead of 25 ps
+     - -96.0
+     - +26.2
+     -
+     -
+     - 52.93%
+     - 5.51%
+     - 4.62%
+
+Route-1228-1 took A0's RTL through synthesis and repair at 813 ps and closed
+every class of run first-1228 with about +40 ps at the sign-off. The depth
+class closed by Vt and sizing, as expected. The fan-out path from
+``read_select`` kept a five-stage tree but with SLVT and larger cells, and
+moved to +43 ps. The ingress input became the worst path (+39.7 ps), still
+a tree from the pin to 568 enables. The full sign-off of this layout (run
+signoff-1228-1) passed every check but the record, which had no row yet.
+
+Route-1228-2 built the fixes at their causes: ten copies of ``read_select``
+(one for the counts, one for each PRB's mask), three of the cursor's ``prb``,
+and ``s_axis_tvalid`` out of the data flops' enables. The port class left the
+list of paths under 60 ps, but the worst path got 14 ps worse. Each
+``mask_select`` flop still drives the 64 select inputs of its PRB and,
+through the prefix network's popcounts, every group base, so its tree kept
+four stages. Synthesis also spent less SLVT on a select that now looked fast
+(5.3% against 8.6%), and the prefix path that follows lost more than the tree
+gained. Route-1228-3 kept the ingress change alone and confirmed it: the port
+paths stay above 60 ps, and the worst path is again the one from
+``read_select``, at +30.2 ps with this netlist. The spread between route-1228-1
+and route-1228-3 (+43 against +30 ps on the same path, same flow) comes from
+the synthesized netlist alone, so the flow needs margin of its own.
+
+Route-1228-4 gave setup repair a 25 ps margin in the grade's settings. The
+worst path gained 14.5 ps at the sign-off, for 192 um2 of cells. Route-1228-5
+moved the slew target from 78 ps to 84 ps, since the routed repair holds its
+target on extracted wires (route-1228-4 read 77.8 ps at the sign-off). Its
+placement is slower, with fewer buffers, but setup repair at 25 ps then spent
+SLVT (12.8% of cells, under the 25% limit) and the routed layout came out 15 ps
+better than route-1228-4. Route-1228-5 is the grade's layout.
+
+Utilization
+-----------
+
+Every routed layout of the grade lies between 52.9% and 53.7% on the A0 core,
+against 52% (the project's check takes 51.5% to 52.5%). A0 reached 52.17%
+with 7,573 um2 of cells; the grade needs 8,165 um2 in route-1228-5, of which
+buffers and inverters are 258 and 274 um2 more than A0's, repair's answer to
+the 10% shorter period. Three attempts to cut that area missed:
+
+- route-1228-6 ran the router's power and area recovery after setup repair;
+  the repair took itself back as it saved no area, and the layout came out
+  0.15 points higher;
+- route-1228-7 synthesized against the whole period instead of 90% of it,
+  which cut 91 um2 from the netlist but added more in repair (53.69%);
+- route-1228-8 repaired setup to 10 ps instead of 25 ps, which gave 52.93%,
+  the best, but lost 25 ps of routed slack.
+
+With the outline frozen, 52% needs about 400 um2 less logic than the grade's
+timing takes. Utilization stays open for the grade at 53.42% (route-1228-5),
+in ``tb/pending`` and the README.
