@@ -4,7 +4,10 @@ Design review
 The plan was reviewed against the requirements before design work, by working
 concrete cases through it. A second reading of the plan and the requirements
 added cases 12 to 16, and a reading of the section-start change against the
-specification and the ingress RTL added cases 17 to 20. Each row gives the
+specification and the ingress RTL added cases 17 to 20. A reading of the
+1228.8 MHz grade's plan and limits against the requirements and the release
+1.0 records added cases 21 to 25, and a reading of the grade's RTL patch
+against the interface specification added case 26. Each row gives the
 failing case, its severity, what was changed, and the test or run that covers
 it. Test names are runs of the testbench (``tb/``), model names are the Murphi
 models (``model/``). Every testbench run named here fails on at least one
@@ -195,3 +198,55 @@ the sign-off plants.
        its vectors and the testbench put random values there on every other
        beat.
      - ``case``, ``random``, the reference model's tests
+   * - 21
+     - ``s_axis_tvalid`` enables all 284 skid flops (and 284 head flops), so
+       the ingress input is a fan-out path. It needs about 471 ps in A0
+       against the 813 - 360 - 30 = 423 ps that the grade leaves.
+     - serious
+     - Listed as a port path in the grade's first timing and fixed at its
+       cause: the grade's patch takes tvalid out of the data flops' enables
+       (case 26).
+     - run first-1228 (port class, -44.8 ps); the grade's sign-off port
+       budgets (signoff-1228-2)
+   * - 22
+     - The locked testbench checks the read response at exactly n+3, the
+       drain at max(e+4, m+7) and accept at release+5. One added write stage
+       fails ``malformed``, one read stage fails every run and ``release``.
+     - serious
+     - The grade keeps every cycle figure. Timing closes inside the existing
+       stages by Vt, sizing, placement and the ingress enables.
+     - the locked testbench on the grade's RTL and netlists (signoff-1228-2:
+       bench, gatesim); ``make lockstep``
+   * - 23
+     - With ``tb/`` locked and no locked ``tb/pending``, an item of the grade
+       that fails could not be listed, and every landing would fail the lock
+       check.
+     - serious
+     - The lock holds ``tb/pending`` with the one row ``*``.
+     - the lock check in CI
+   * - 24
+     - A0's worst data slew at SS is 93.2 ps, eight pins over 90 ps, and its
+       settings must stay as released.
+     - minor
+     - The grade repairs slew to 84 ps in its own settings
+       (``flow/settings_1228.tcl``).
+     - the grade's electrical check (signoff-1228-2)
+   * - 25
+     - The count of failing paths was taken as those within 100 ps of the
+       worst, not those with A0 slack under 91 ps.
+     - minor
+     - Wording fixed in the plan; run first-1228 counts endpoints with
+       negative slack at the grade's constraints.
+     - run first-1228
+   * - 26
+     - With tvalid out of their enables, the head and skid data flops load
+       port data while tvalid is low. A reader that is not qualified by
+       ``head_valid`` or ``skid_valid`` would change the ports. The skid
+       enable also needs ``s_axis_tready``, or a held beat is overwritten.
+     - serious
+     - Every reader was traced to a valid bit (``grade/1228/README.rst``);
+       ``skid_capture`` keeps ``s_axis_tready``. The change is timing only:
+       no register or stage is added and the handshake flops are A0's.
+     - ``make lockstep`` (A0 and the grade side by side, every output each
+       cycle, 4,000,000 cycles; its self-test drops the tready term and
+       fails at ``s_axis_tready``); the locked testbench on the grade

@@ -274,3 +274,113 @@ cell area without SRAMs.
      - 7,573
      - 52.17%
      - ``release_1.rst``
+   * - first-1228
+     - release-1 layout, 59dce89
+     - A0 routed layout timed at the grade's constraints
+     - -48.1
+     - -5302
+     - +9.1
+     -
+     -
+     - 7,573
+     - 52.17%
+     - ``first_1228.rst``
+   * - route-1228-1
+     - cabf64e
+     - routed, A0's RTL at 813 ps
+     - +39.7
+     - 0
+     - +8.5
+     - 0
+     - 0
+     - 8,219
+     - 53.54%
+     - ``route_1228.rst``
+   * - signoff-1228-1
+     - cabf64e
+     - full sign-off of route-1228-1, all but the record
+     - +39.7
+     - 0
+     - +8.5
+     - 0
+     - 0
+     - 8,219
+     - 53.54%
+     - ``route_1228.rst``
+   * - route-1228-2
+     - before b972c86
+     - routed, replication and ingress patch
+     - +26.0
+     - 0
+     - +6.1
+     - 0
+     - 0
+     - 7,921
+     - 52.91%
+     - ``route_1228.rst``
+   * - route-1228-3
+     - before b972c86
+     - routed, ingress patch alone
+     - +30.2
+     - 0
+     - +6.6
+     - 0
+     - 0
+     - 8,005
+     - 53.08%
+     - ``route_1228.rst``
+   * - route-1228-4
+     - before b972c86
+     - routed, setup margin 25 ps
+     - +44.7
+     - 0
+     - +6.2
+     - 0
+     - 0
+     - 8,197
+     - 53.49%
+     - ``route_1228.rst``
+   * - route-1228-5
+     - b972c86
+     - routed, slew target 84 ps: the grade's layout
+     - +51.1 (flow)
+     -
+     -
+     - 0
+     - 0
+     - 8,165
+     - 53.42%
+     - ``route_1228.rst``
+   * - route-1228-6
+     - before b972c86
+     - routed, area recovery after setup repair
+     - +37.0 (flow)
+     -
+     -
+     - 0
+     - 0
+     - 8,234
+     - 53.57%
+     - ``route_1228.rst``
+   * - route-1228-7
+     - before b972c86
+     - routed, synthesis at the whole period
+     - +40.3 (flow)
+     -
+     -
+     - 0
+     - 0
+     - 8,290
+     - 53.69%
+     - ``route_1228.rst``
+   * - route-1228-8
+     - before b972c86
+     - routed, setup margin 10 ps
+     - +26.2 (flow)
+     -
+     -
+     - 0
+     - 0
+     - 7,933
+     - 52.93%
+     - ``route_1228.rst``
