@@ -32,6 +32,7 @@ SHIFT_CONSTRAINTS := constraints/fhrx_1228_shift.sdc constraints/fhrx_shift.sdc
 GRADE_SETTINGS := flow/settings_1228.tcl
 EQUIV_WORK := $(BUILD)/equiv_1228
 XCHECK_DESIGN := design-1228.json
+OWN_CHECKS_NAME := fhrx-1228
 XCHECK_DIR := $(BUILD)/xcheck_1228
 else
 $(error GRADE is empty for A0 or 1228)

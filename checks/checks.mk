@@ -81,12 +81,25 @@ include tools/xcheck.mk
 # the grade's RTL against A0's, output by output
 include tools/lockstep.mk
 
-# Every check runs, and the target fails if any did.
+# Every check runs, and the target fails if any did, but for a check that
+# tb/pending lists as open for this configuration (a row
+# own-checks:CHECK:NAME). Such a check still runs and prints its figure, and
+# a listed check that passes fails the target, so that its row is removed.
+OWN_CHECKS_NAME ?= fhrx
+OWN_CHECKS_OPEN := $(shell sed -n 's/^own-checks:\([a-z-]*\):$(OWN_CHECKS_NAME) .*/\1/p' tb/pending 2>/dev/null)
+
 own-checks:
-	@failed=""; \
-	for check in $(OWN_CHECKS); do $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $$check || failed="$$failed $$check"; done; \
-	if [ -n "$$failed" ]; then echo "own checks failed:$$failed"; exit 1; fi; \
-	echo "own checks passed: $(OWN_CHECKS)"
+	@failed=""; open=""; listed=""; \
+	for check in $(OWN_CHECKS); do \
+		if $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $$check; then \
+			case " $(OWN_CHECKS_OPEN) " in *" $$check "*) listed="$$listed $$check";; esac; \
+		else \
+			case " $(OWN_CHECKS_OPEN) " in *" $$check "*) open="$$open $$check";; *) failed="$$failed $$check";; esac; \
+		fi; done; \
+	if [ -n "$$open" ]; then echo "own checks open, listed in tb/pending for $(OWN_CHECKS_NAME):$$open"; fi; \
+	if [ -n "$$listed" ]; then echo "own checks listed in tb/pending for $(OWN_CHECKS_NAME) but passing:$$listed"; fi; \
+	if [ -n "$$failed$$listed" ]; then echo "own checks failed:$$failed$$listed"; exit 1; fi; \
+	echo "own checks passed: $(filter-out $(OWN_CHECKS_OPEN),$(OWN_CHECKS))"
 
 own-checks-selftest:
 	@failed=""; \
