@@ -203,18 +203,18 @@ eco-gds: $(ECO_RESULTS)/7_eco.gds
 # 1228.8 MHz grade
 # Its RTL is a copy of rtl/ with the grade's patch, so that A0's sources stay
 # as released. A file is replaced only when its content changes, so that
-# synthesis is not redone for new dates alone, and the copy is made again at
-# each call.
+# synthesis is not redone for new dates alone. The copy is made again at each
+# call, in a folder of its own, so that two calls can run side by side.
 RTL_1228 := $(BUILD)/rtl_1228
 RTL_SOURCES := $(sort $(wildcard rtl/*.sv))
 
 $(addprefix $(RTL_1228)/,$(notdir $(RTL_SOURCES))) &: $(RTL_SOURCES) grade/1228/rtl.patch
-	@rm -rf $(RTL_1228).new && mkdir -p $(RTL_1228).new/rtl $(RTL_1228)
-	@cp $(RTL_SOURCES) $(RTL_1228).new/rtl/
-	patch -p1 -s -d $(RTL_1228).new < grade/1228/rtl.patch
-	@for file in $(RTL_1228).new/rtl/*.sv; do \
-		cmp -s $$file $(RTL_1228)/$$(basename $$file) || cp $$file $(RTL_1228)/; done
-	@rm -rf $(RTL_1228).new
+	@mkdir -p $(RTL_1228)
+	@copy=$$(mktemp -d $(RTL_1228).new.XXXXXX) && mkdir $$copy/rtl && cp $(RTL_SOURCES) $$copy/rtl/ \
+		&& patch -p1 -s -d $$copy < grade/1228/rtl.patch \
+		&& for file in $$copy/rtl/*.sv; do \
+			cmp -s $$file $(RTL_1228)/$$(basename $$file) || cp $$file $(RTL_1228)/; done; \
+		status=$$?; rm -rf $$copy; exit $$status
 
 rtl-1228: $(addprefix $(RTL_1228)/,$(notdir $(RTL_SOURCES)))
 

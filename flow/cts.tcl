@@ -253,7 +253,7 @@ report_trees "after the tree"
 with_scan_enable_switching {
     repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 }
-repair_timing -setup -setup_margin $setup_margin
+repair_timing -setup -setup_margin $setup_margin {*}$setup_repair_options
 with_scan_enable_switching {
     repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 }

@@ -29,7 +29,7 @@ global_route -start_incremental
 with_scan_enable_switching {
     repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 }
-repair_timing -setup -setup_margin $setup_margin
+repair_timing -setup -setup_margin $setup_margin {*}$setup_repair_options
 unset_dont_use {HB*_ASAP7_75t_L}
 repair_timing -hold -hold_margin $hold_margin
 set_dont_use {HB*_ASAP7_75t_L}

@@ -135,8 +135,10 @@ set pad_right 1
 set slew_margin 28
 set cap_margin 10
 
-# Setup is repaired to zero slack in the flow's own timing.
+# Setup is repaired to zero slack in the flow's own timing, with every kind
+# of move.
 set setup_margin 0
+set setup_repair_options {}
 
 # Hold is repaired to 11 ps beyond the 5 ps uncertainty. The stepping needs
 # 10 ps at the sign-off, whose extraction read the worst hold 0.5 ps below the
