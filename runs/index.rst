@@ -342,7 +342,7 @@ cell area without SRAMs.
      - ``route_1228.rst``
    * - route-1228-5
      - b972c86
-     - routed, slew target 84 ps: the grade's layout
+     - routed, slew target 84 ps
      - +51.1 (flow)
      -
      -
@@ -383,4 +383,70 @@ cell area without SRAMs.
      - 0
      - 7,933
      - 52.93%
+     - ``route_1228.rst``
+   * - route-1228-9
+     - before 41726b6
+     - routed, setup repair without buffers
+     - +42.0 (flow)
+     -
+     -
+     - 0
+     - 0
+     - 7,950
+     - 52.97%
+     - ``route_1228.rst``
+   * - route-1228-10
+     - before 41726b6
+     - routed, slew target 88 ps, no capacitance margin
+     - +43.8 (flow)
+     -
+     -
+     - 0
+     - 0
+     - 7,876
+     - 52.81%
+     - ``route_1228.rst``
+   * - route-1228-11
+     - before 41726b6
+     - routed, route-1228-12 with setup margin 15 ps
+     - +35.2 (flow)
+     -
+     -
+     - 0
+     - 0
+     - 7,891
+     - 52.84%
+     - ``route_1228.rst``
+   * - route-1228-12
+     - 41726b6
+     - routed, the grade's layout
+     - +61.7 (flow)
+     -
+     -
+     - 0
+     - 0
+     - 7,905
+     - 52.87%
+     - ``route_1228.rst``
+   * - route-1228-13
+     - before 41726b6
+     - routed, area recovery on route-1228-12
+     - +42.4 (flow)
+     -
+     -
+     - 0
+     - 0
+     - 7,887
+     - 52.83%
+     - ``route_1228.rst``
+   * - route-1228-14
+     - before 41726b6
+     - routed, hold margin 2 ps on route-1228-12
+     - +48.4 (flow)
+     -
+     -
+     - 0
+     - 0
+     - 7,893
+     - 52.85%
      - ``route_1228.rst``

@@ -1,5 +1,5 @@
-Runs route-1228-1 to route-1228-8: closing the 1228.8 MHz grade
-===============================================================
+Runs route-1228-1 to route-1228-14: closing the 1228.8 MHz grade
+================================================================
 
 The grade's layouts use the A0 outline, SRAM places, pins and flow, with the
 grade's constraints (813 ps) from synthesis on. Each run was taken to the
@@ -64,8 +64,8 @@ grade's 10 ps uncertainty.
      - slew target 84 ps
      - -96.0
      - +51.1
-     - see signoff-1228-2
-     -
+     - +57.6 (``read_select`` to ``group_base_q``)
+     - +6.2
      - 53.42%
      - 5.34%
      - 12.80%
@@ -96,6 +96,60 @@ grade's 10 ps uncertainty.
      - 52.93%
      - 5.51%
      - 4.62%
+   * - route-1228-9
+     - route-1228-5 with setup repair adding no buffers (sizing and threshold swaps only)
+     - -96.0
+     - +42.0
+     -
+     -
+     - 52.97%
+     - 5.46%
+     - 3.65%
+   * - route-1228-10
+     - route-1228-5 with slew target 88 ps and no capacitance margin
+     - -29.1
+     - +43.8
+     -
+     -
+     - 52.81%
+     - 5.56%
+     - 4.68%
+   * - route-1228-11
+     - route-1228-12 with setup margin 15 ps and hold margin 3 ps
+     - -29.1
+     - +35.2
+     -
+     -
+     - 52.84%
+     - 5.53%
+     - 2.97%
+   * - route-1228-12
+     - both of route-1228-9 and -10: the grade's layout
+     - -29.1
+     - +61.7
+     - see signoff-1228-2
+     -
+     - 52.87%
+     - 5.54%
+     - 7.92%
+   * - route-1228-13
+     - route-1228-12 with power and area recovery after setup repair
+     - -29.1
+     - +42.4
+     -
+     -
+     - 52.83%
+     - 5.55%
+     - 9.42%
+   * - route-1228-14
+     - route-1228-12 with hold margin 2 ps
+     - -29.1
+     - +48.4
+     -
+     -
+     - 52.85%
+     - 5.57%
+     - 5.75%
 
 Route-1228-1 took A0's RTL through synthesis and repair at 813 ps and closed
 every class of run first-1228 with about +40 ps at the sign-off. The depth
@@ -125,25 +179,33 @@ moved the slew target from 78 ps to 84 ps, since the routed repair holds its
 target on extracted wires (route-1228-4 read 77.8 ps at the sign-off). Its
 placement is slower, with fewer buffers, but setup repair at 25 ps then spent
 SLVT (12.8% of cells, under the 25% limit) and the routed layout came out 15 ps
-better than route-1228-4. Route-1228-5 is the grade's layout.
+better than route-1228-4. Its sign-off timing read +57.6 ps at SS and +6.2 ps
+of hold at FF, with 76.1 ps of data slew, and every check that had ended
+passed when that run was stopped for the area work below.
 
 Utilization
 -----------
 
-Every routed layout of the grade lies between 52.9% and 53.7% on the A0 core,
+Every routed layout of the grade lies between 52.8% and 53.7% on the A0 core,
 against 52% (the project's check takes 51.5% to 52.5%). A0 reached 52.17%
-with 7,573 um2 of cells; the grade needs 8,165 um2 in route-1228-5, of which
-buffers and inverters are 258 and 274 um2 more than A0's, repair's answer to
-the 10% shorter period. Three attempts to cut that area missed:
+with 7,573 um2 of cells. Route-1228-5 needed 8,165 um2, of which buffers and
+inverters were 258 and 274 um2 more than A0's, repair's answer to the 10%
+shorter period. We then went after that area:
 
 - route-1228-6 ran the router's power and area recovery after setup repair;
-  the repair took itself back as it saved no area, and the layout came out
-  0.15 points higher;
+  the repair took itself back as it saved no area (53.57%);
 - route-1228-7 synthesized against the whole period instead of 90% of it,
   which cut 91 um2 from the netlist but added more in repair (53.69%);
-- route-1228-8 repaired setup to 10 ps instead of 25 ps, which gave 52.93%,
-  the best, but lost 25 ps of routed slack.
+- route-1228-8 repaired setup to 10 ps instead of 25 ps, which gave 52.93%
+  but lost 25 ps of routed slack;
+- route-1228-9 kept setup repair from adding buffers, so it sizes and swaps
+  thresholds only: the inverters fell to A0's 519 um2 (52.97%);
+- route-1228-10 aimed slew at 88 ps with no capacitance margin (52.81%);
+- route-1228-12 took both, and reached 52.87% with +61.7 ps of routed slack,
+  the best timing of all; recovery (route-1228-13) and a smaller hold margin
+  (route-1228-14) moved it by under 0.05 points.
 
-With the outline frozen, 52% needs about 400 um2 less logic than the grade's
-timing takes. Utilization stays open for the grade at 53.42% (route-1228-5),
-in ``tb/pending`` and the README.
+Route-1228-12 is the grade's layout. What is left over A0 is about 300 um2 of
+slew buffers (7,416 against 5,501 in A0) and 137 um2 of larger logic cells,
+and 52.5% needs about 90 um2 less. Utilization stays open for the grade at
+52.87%, in ``tb/pending`` and the README.
