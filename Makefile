@@ -21,6 +21,7 @@ SYNTH_DIR := $(BUILD)/synth
 CONSTRAINTS := constraints/fhrx_func.sdc
 SHIFT_CONSTRAINTS := constraints/fhrx_shift.sdc
 GRADE_SETTINGS :=
+GRADE_FLOW_FILES :=
 else ifeq ($(GRADE),1228)
 SIGNOFF_CONFIG := signoff/fhrx-1228.toml
 RESULTS := $(BUILD)/fhrx_1228
@@ -30,6 +31,7 @@ RTL_FILES := $(addprefix $(GRADE_RTL)/,$(notdir $(sort $(wildcard rtl/*.sv))))
 CONSTRAINTS := constraints/fhrx_1228_func.sdc constraints/fhrx_func.sdc
 SHIFT_CONSTRAINTS := constraints/fhrx_1228_shift.sdc constraints/fhrx_shift.sdc
 GRADE_SETTINGS := flow/settings_1228.tcl
+GRADE_FLOW_FILES := flow/settings_1228.tcl flow/pins_1228.tcl
 EQUIV_WORK := $(BUILD)/equiv_1228
 XCHECK_DESIGN := design-1228.json
 OWN_CHECKS_NAME := fhrx-1228
@@ -49,7 +51,7 @@ SYNTH_SDC_SOURCED := $(wordlist 2,9,$(CONSTRAINTS))
 
 SYNTH_NETLIST := $(SYNTH_DIR)/fhrx.v
 EQUIV_NETLIST := $(RESULTS)/3_place.v
-SETTINGS := flow/settings.tcl flow/load.tcl $(GRADE_SETTINGS)
+SETTINGS := flow/settings.tcl flow/load.tcl $(GRADE_FLOW_FILES)
 
 include tools/tools.mk
 include checks/checks.mk

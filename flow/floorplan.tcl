@@ -287,8 +287,11 @@ foreach bterm [$block getBTerms] {
 
 # The pins of the signed-off A0 layout are frozen for the top. A port that
 # they lack is placed on its own edge by the pin placer, which keeps the
-# fixed pins where they are.
+# fixed pins where they are. A grade adds its own files of fixed pins.
 source flow/pins.tcl
+foreach file $more_pin_files {
+    source $file
+}
 place_pins -hor_layers $pin_layers_horizontal -ver_layers $pin_layers_vertical \
     -corner_avoidance $pin_corner_avoidance
 

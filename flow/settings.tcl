@@ -94,6 +94,7 @@ set pin_layers_horizontal {M4 M6}
 set pin_layers_vertical {M5 M7}
 set clock_pin_span 8.0
 set pin_corner_avoidance 1.08
+set more_pin_files {}
 
 # taps
 set tap_master TAPCELL_ASAP7_75t_L

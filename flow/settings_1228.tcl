@@ -1,5 +1,10 @@
 # Duduk-FHRX 1228.8 MHz grade: settings that differ from A0's, by stage
 
+# pins
+# The port that the frozen pins lack takes its place in the A0 layout, which
+# the pin placer does not find again from the grade's netlist.
+set more_pin_files {flow/pins_1228.tcl}
+
 # repair
 # Setup is repaired 25 ps beyond zero. With A0's settings the worst paths of
 # the grade's layouts came out between +26 and +43 ps at the sign-off,
