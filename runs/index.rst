@@ -419,7 +419,7 @@ cell area without SRAMs.
      - ``route_1228.rst``
    * - route-1228-12
      - 41726b6
-     - routed, the grade's layout
+     - routed, setup repair without buffers, slew 88 ps
      - +61.7 (flow)
      -
      -
@@ -450,3 +450,36 @@ cell area without SRAMs.
      - 7,893
      - 52.85%
      - ``route_1228.rst``
+   * - signoff-1228-2
+     - 50a8bb0
+     - full sign-off of route-1228-12 with the record, SIGNOFF PASS
+     - +68.8
+     - 0
+     - +6.2
+     - 0
+     - 0
+     - 7,905
+     - 52.87%
+     - ``route_1228.rst``
+   * - route-1228-15
+     - 48fc075
+     - routed, route-1228-12 with s_axis_tuser[26] at A0's place: the grade's layout
+     - +42.1 (flow)
+     -
+     -
+     - 0
+     - 0
+     - 7,860
+     - 52.78%
+     - ``route_1228.rst``
+   * - signoff-1228-3
+     - 48fc075
+     - full sign-off of route-1228-15 with the record, SIGNOFF PASS
+     - +48.8
+     - 0
+     - +6.3
+     - 0
+     - 0
+     - 7,860
+     - 52.78%
+     - ``signoff_1228.rst``

@@ -1,4 +1,4 @@
-Runs route-1228-1 to route-1228-14: closing the 1228.8 MHz grade
+Runs route-1228-1 to route-1228-15: closing the 1228.8 MHz grade
 ================================================================
 
 The grade's layouts use the A0 outline, SRAM places, pins and flow, with the
@@ -124,11 +124,11 @@ grade's 10 ps uncertainty.
      - 5.53%
      - 2.97%
    * - route-1228-12
-     - both of route-1228-9 and -10: the grade's layout
+     - both of route-1228-9 and -10
      - -29.1
      - +61.7
-     - see signoff-1228-2
-     -
+     - +68.8 (``head_data`` to a mask popcount)
+     - +6.2
      - 52.87%
      - 5.54%
      - 7.92%
@@ -150,6 +150,16 @@ grade's 10 ps uncertainty.
      - 52.85%
      - 5.57%
      - 5.75%
+   * - route-1228-15
+     - route-1228-12 with ``s_axis_tuser[26]`` fixed at its A0 place: the
+       grade's layout
+     - -50.3
+     - +42.1
+     - +48.8 (``read_select`` to ``group_base_q``), signoff-1228-3
+     - +6.3
+     - 52.78%
+     - 5.31%
+     - 8.88%
 
 Route-1228-1 took A0's RTL through synthesis and repair at 813 ps and closed
 every class of run first-1228 with about +40 ps at the sign-off. The depth
@@ -205,7 +215,16 @@ shorter period. We then went after that area:
   the best timing of all; recovery (route-1228-13) and a smaller hold margin
   (route-1228-14) moved it by under 0.05 points.
 
-Route-1228-12 is the grade's layout. What is left over A0 is about 300 um2 of
-slew buffers (7,416 against 5,501 in A0) and 137 um2 of larger logic cells,
-and 52.5% needs about 90 um2 less. Utilization stays open for the grade at
-52.87%, in ``tb/pending`` and the README.
+Route-1228-12 was signed off in full (run signoff-1228-2, SIGNOFF PASS at
++68.8 ps). Its documents then showed that ``s_axis_tuser[26]``, the one port
+that the frozen pins lack, had been placed at 203.82 um where A0 has it at
+207.08 um, since the pin placer follows the netlist. ``flow/pins_1228.tcl``
+now fixes it at A0's place, and route-1228-15, with that alone changed, is
+the grade's layout: +48.8 ps at the sign-off (run signoff-1228-3) and 52.78%.
+The 20 ps between the two runs is again the spread of one small change
+through placement and repair, which the setup margin absorbs.
+
+What is left over A0 is about 300 um2 of slew buffers (7,416 against 5,501
+in A0, route-1228-12) and 137 um2 of larger logic cells, and 52.5% needs
+about 60 um2 less. Utilization stays open for the grade at 52.78%, in
+``tb/pending`` and the README.

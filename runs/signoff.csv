@@ -13,6 +13,20 @@ fhrx,setup_slack_ns,0.042936
 fhrx,synth_cells,34115
 fhrx,timed_endpoints,40088
 fhrx,wire_length_um,719402
+fhrx-1228,bench_records_per_kcycle,1142
+fhrx-1228,bench_tile_wait_cycles,76
+fhrx-1228,cell_area_um2,7860.15
+fhrx-1228,core_area_um2,47122.6
+fhrx-1228,die_area_um2,49492.7
+fhrx-1228,excepted_endpoints,0
+fhrx-1228,exceptions,2
+fhrx-1228,hold_slack_ns,0.006263
+fhrx-1228,period_ns,0.813
+fhrx-1228,power_mw,131.645
+fhrx-1228,setup_slack_ns,0.048847
+fhrx-1228,synth_cells,36534
+fhrx-1228,timed_endpoints,40090
+fhrx-1228,wire_length_um,732613
 fhrx-b0,bench_records_per_kcycle,1142
 fhrx-b0,bench_tile_wait_cycles,76
 fhrx-b0,cell_area_um2,7574.02
