@@ -4,19 +4,20 @@ Integration notes
 Duduk-FHRX is delivered as a hardened block, ``fhrx``, for the accelerator's
 top level, which places four copies, one for each 2x100GbE fronthaul port
 pair. The block is a 440.64 x 112.32 um strip between the fronthaul parser on
-its north edge and the beamspace detector on its south edge. Two steppings are
-delivered: A0 on the base targets, and B0, the hold-and-transition ECO on the
-A0 database. This page gives what the top-level owner needs beyond the port
-and register specification (Duduk-FHRX interface). Each figure names the run
-that it comes from, and the run names are those of the table of runs.
+its north edge and the beamspace detector on its south edge. Three deliveries
+are made: A0 on the base targets, B0, the hold-and-transition ECO on the A0
+database, and the 1228.8 MHz grade, the same block laid out again for a
+``clk_core`` of 813 ps. This page gives what the top-level owner needs beyond
+the port and register specification (Duduk-FHRX interface). Each figure names
+the run that it comes from, and the run names are those of the table of runs.
 
 Views
 -----
 
-``make views`` writes the hand-off views of both steppings from their routed
-layouts, A0 into ``build/fhrx/views/`` and B0 into ``build/fhrx_b0/views/``,
-with the same file names in both. It reads the layouts and never runs the
-flow.
+``make views`` writes the hand-off views of each delivery from its routed
+layout, A0 into ``build/fhrx/views/``, B0 into ``build/fhrx_b0/views/`` and the
+grade into ``build/fhrx_1228/views/``, with the same file names in all three.
+It reads the layouts and never runs the flow.
 
 .. list-table::
    :header-rows: 1
@@ -51,7 +52,7 @@ ASAP7 has one set of extraction rules, so the three parasitics files are the
 same. The SRAM has a typical view only, so its arcs in the slow and fast views
 are the typical ones with the constraints' 10% derate, and every figure on a
 path through an SRAM is an estimate. ``make views-check`` times every corner
-and mode of both steppings in plain OpenSTA, from the kit and SRAM Liberty,
+and mode of each delivery in plain OpenSTA, from the kit and SRAM Liberty,
 the netlist, the corner's SPEF and the hand-off SDC, and fails when a worst
 setup or hold slack differs from the sign-off's by more than 5 ps. In run
 views-2 every corner and mode of both steppings agreed within 0.4 ps.
@@ -530,3 +531,208 @@ the static drop, which is of run release-1.
 A top that integrates B0 reads B0's views and times the block with B0's
 hand-off constraints, which carry the 10 ps hold uncertainty and the 90 ps
 transition limit.
+
+The 1228.8 MHz grade
+--------------------
+
+The grade is the same block for a top that runs ``clk_core`` at 10 x 122.88
+MHz. It has A0's outline, SRAM places, supply straps, pins and function, but
+its own synthesis and layout, so its netlist, clock trees, scan order,
+parasitics and timing models are its own. ``make views`` writes its views into
+``build/fhrx_1228/views/`` with the same file names as A0's, and
+``make views-check-1228`` compares them with the grade's sign-off as above.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - A0
+     - Grade
+   * - ``clk_core`` period
+     - 904 ps
+     - 813 ps
+   * - ``clk_cfg`` period
+     - 1,808 ps
+     - 1,626 ps, still ``clk_core`` / 2 and edge-aligned
+   * - port budgets
+     - Port timing table
+     - the same in ps
+   * - hold uncertainty
+     - 5 ps
+     - 10 ps, as B0
+   * - data transition limit
+     - 120 ps
+     - 90 ps, as B0
+   * - clock skew budget at the pins
+     - 18 ps
+     - 13 ps
+   * - worst setup slack, SS
+     - 42.9 ps
+     - 68.8 ps
+   * - worst hold slack, FF, at the delivery's uncertainty
+     - 14.1 ps
+     - 6.2 ps
+   * - worst data transition, SS
+     - 93.2 ps
+     - 81.1 ps
+
+The A0 figures are of run signoff-6 and the grade's of run signoff-1228-2.
+The port delays of the neighbours stay as they are in ps, so the parser and
+the detector need no change, but each port's share of the shorter cycle is
+smaller. The hand-off constraints of the grade carry its own mean register
+clock arrivals in their headers, which differ from A0's, and the 10 ps hold
+uncertainty and 90 ps transition limit.
+
+The figures of this section are of run signoff-1228-2 on route-1228-12. The
+grade's released layout is route-1228-15, the same settings with
+``s_axis_tuser[26]`` fixed at A0's place, so every pin is now A0's; its
+sign-off (signoff-1228-3) read +48.8 ps of setup at SS, +6.3 ps of hold at FF
+and 131.6 mW, and these tables were not measured again on it.
+
+Clock delivery
+~~~~~~~~~~~~~~
+
+The grade has the same crossings as A0 (five counter-clear samples into
+``clk_core``, 32 read-data flops into ``clk_cfg`` and the scan lockup latches),
+timed at one core period. We measured them as for A0, in a plain OpenSTA
+session on the grade's routed netlist and the sign-off's extraction of run
+signoff-1228-2, with the grade's functional constraints.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Paths
+     - Check
+     - SS
+     - FF
+   * - ``clk_cfg`` to ``clk_core``
+     - setup
+     - 584.6 ps
+     - 680.0 ps
+   * - ``clk_cfg`` to ``clk_core``
+     - hold
+     - 50.7 ps
+     - 18.9 ps
+   * - ``clk_core`` to ``clk_cfg``
+     - setup
+     - 260.6 ps
+     - 320.5 ps
+   * - ``clk_core`` to ``clk_cfg``
+     - hold
+     - 57.7 ps
+     - 22.5 ps
+
+The tightest is the hold of a counter clear sampled into ``clk_core`` at FF
+(``clear_request[4]`` into ``clear_sample[4]``), 18.9 ps with the grade's
+10 ps hold uncertainty, which a ``clk_cfg`` earlier than ``clk_core`` takes
+away. In A0 and B0 it was the read-data sample in the other direction, and
+here that one follows at 22.5 ps. Less the 5 ps that the views check allows,
+rounded down, the budget is 13 ps: ``clk_core`` and ``clk_cfg`` must reach the
+grade's pins within 13 ps of each other, either way, at every corner. This is
+5 ps tighter than for A0 and B0. Inside the block the grade's two trees end
+with mean arrivals 4.6 ps apart at SS and 0.9 ps at FF, ``clk_cfg`` the
+earlier, in run signoff-1228-2.
+
+Port timing
+~~~~~~~~~~~
+
+Every port keeps its A0 budget in ps. The worst slack of each group with those
+budgets was measured in the same sessions as the crossings, and where the
+sign-off's own reports hold the same path they agree within 1 ps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Budget
+     - Setup, SS
+     - Hold, FF
+   * - ``s_axis_*`` inputs
+     - 360 ps in
+     - 158.7 ps
+     - 15.5 ps
+   * - ``s_axis_tready``
+     - 400 ps out
+     - 222.0 ps
+     - 62.1 ps
+   * - ``det_*`` inputs
+     - 405 ps in
+     - 109.5 ps
+     - 21.2 ps
+   * - ``det_*`` outputs
+     - 360 ps out
+     - 215.1 ps
+     - 43.0 ps
+   * - ``s_axil_*`` inputs
+     - 900 ps in, of ``clk_cfg``
+     - 366.3 ps
+     - 47.0 ps
+   * - ``s_axil_*`` outputs
+     - 900 ps out, of ``clk_cfg``
+     - 390.7 ps
+     - 92.5 ps
+   * - ``rst_core_n``, ``rst_cfg_n``
+     - half a period of their own clock
+     - 164.2 ps
+     - 14.3 ps
+
+All figures are of run signoff-1228-2. In the grade ``s_axis_tvalid`` no
+longer enables the 568 data flops of the ingress skid buffer, so the worst
+ingress input is an ordinary data bit into its head flop. The tightest setup
+is the tile release into ``det_req_ready``.
+
+Power and static drop
+~~~~~~~~~~~~~~~~~~~~~
+
+The grade draws more for two reasons: every toggle happens 10/9 as often, and
+the specification's SRAM figure rises with it to 5.6 mW for each SRAM at full
+access. Its power is taken as for A0, at TT on the ``workload`` run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - A0
+     - Grade
+   * - clock network
+     - 2.73 mW
+     - 2.94 mW
+   * - flops and latches
+     - 6.02 mW
+     - 6.63 mW
+   * - logic
+     - 9.54 mW
+     - 11.69 mW
+   * - SRAMs
+     - 98.97 mW
+     - 110.23 mW
+   * - total
+     - 117.26 mW
+     - 131.50 mW
+
+The SRAMs are 84% of the grade's total, and their figure is an estimate: 67.2
+mW for the twelve at 5.6 mW each, on top of 43.0 mW that the kit's SRAM model
+gives at the workload's activity. Leakage is 1.7 mW of the total. Four blocks
+draw about 526 mW, or 751 mA at 0.7 V.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rail
+     - Limit
+     - Block
+     - Left to the top
+   * - ``VDD``
+     - 3% (21 mV)
+     - 1.09% (7.7 mV)
+     - 1.9% (13.3 mV)
+   * - ``VSS``
+     - 3% (21 mV)
+     - 0.94% (6.5 mV)
+     - 2.1% (14.5 mV)
+
+The A0 power figures are of run signoff-6, and all of the grade's of run
+signoff-1228-2. The grade's static drop is measured in the same way as A0's,
+from ideal supplies at its M9 pins at the workload's power, and is about
+0.1 point above A0's on ``VDD``, so the top's grid has that much less to
+spend.

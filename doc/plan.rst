@@ -405,6 +405,266 @@ Each SRAM draws 5 mW at full access, 60 mW for the twelve, which is about
 drop adds to it, so the 3% is the block's share and must not be used up by
 the top's grid.
 
+The 1228.8 MHz grade
+--------------------
+
+The grade is the same block for an accelerator that runs its fronthaul clock
+at 10 x 122.88 MHz. It keeps the A0 outline, SRAM places, pins, scan chains,
+modes, ports and function, and every cycle count of the specification,
+because the detector's symbol pipeline and the testbench rely on them. Only
+the clocks change, together with the hold uncertainty and data transition
+that B0 adopted. ``make GRADE=1228`` builds it in ``build/fhrx_1228/`` from
+a patched copy of the RTL, and its sign-off configuration is
+``signoff/fhrx-1228.toml``.
+
+Clocks and limits
+~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - A0
+     - Grade
+   * - ``clk_core``
+     - 904 ps
+     - 813 ps (1228.8 MHz)
+   * - ``clk_cfg``
+     - 1,808 ps
+     - 1,626 ps, ``clk_core`` / 2, edge-aligned
+   * - setup uncertainty
+     - 30 ps
+     - 30 ps
+   * - hold uncertainty, SS and FF, both modes
+     - 5 ps
+     - 10 ps
+   * - data / clock transition
+     - 120 / 60 ps
+     - 90 / 60 ps
+   * - port external delays
+     - ingress 360 in, 400 out; detector 405 in, 360 out; AXI4-Lite 900
+     - the same in ps
+   * - SRAM power at full access
+     - 5 mW
+     - 5.6 mW
+   * - outline, utilization, hold buffers, SLVT, static drop
+     - 49,493 um2, 52%, 8%, 25%, 3%
+     - the same
+   * - scan shift
+     - 100 MHz
+     - 100 MHz
+
+The neighbours' port delays stay as they are in ps, so neither neighbour
+changes, and each port's share of the cycle is what shrinks. The SRAM figure
+is A0's 5 mW scaled by 10/9.
+
+Budgets at 813 ps
+~~~~~~~~~~~~~~~~~
+
+A path fails at 813 ps if its A0 slack at SS is under 91 ps, the difference
+of the two periods. The bus paths of Bus timing do not change in ps, so they
+keep plenty:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path
+     - Needs
+     - Left of 813 ps
+   * - read bus (SRAM access, wire, select, setup, uncertainty)
+     - about 450 ps
+     - about 360 ps
+   * - write bus (scatter flop, wire, SRAM setup, uncertainty)
+     - under 300 ps
+     - over 500 ps
+
+Every port budget counts from the mean register clock arrival, so the part
+left to the block is the period less the external delay and the 30 ps of
+uncertainty:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Derivation
+     - Left to the block
+   * - ingress inputs
+     - 813 - 360 - 30
+     - 423 ps, from the pin to the flop's setup
+   * - ``s_axis_tready``
+     - 813 - 400 - 30
+     - 383 ps, from the clock to the pin
+   * - detector inputs
+     - 813 - 405 - 30
+     - 378 ps
+   * - detector outputs
+     - 813 - 360 - 30
+     - 423 ps
+   * - AXI4-Lite, in and out
+     - 1,626 - 900 - 30
+     - 696 ps
+   * - ``rst_core_n``
+     - 813 - 406.5 - 30
+     - 376.5 ps
+   * - ``rst_cfg_n``
+     - 1,626 - 813 - 30
+     - 783 ps
+
+Each of these is one flop and a wire, except the ingress input. In A0
+``s_axis_tvalid`` enabled all 568 data flops of the skid buffer and head, so
+it was a fan-out path that needed about 471 ps and would fail by about 48 ps.
+The crossings between the two clocks are timed at one core period, 813 ps,
+as in A0.
+
+First timing
+~~~~~~~~~~~~
+
+Before changing anything we timed the routed A0 layout with the grade's
+constraints (run first-1228). Only setup at SS in ``func`` failed: 291 of
+19,573 endpoints, worst -48.1 ps, total -5.30 ns. Each failing endpoint took
+the first class that fits its worst path:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Class
+     - Endpoints
+     - Worst
+     - Where
+   * - fan-out
+     - 144
+     - -48.1 ps
+     - the mask table's ``read_select`` (1,143 loads) into the prefix
+       network's group bases
+   * - port
+     - 73
+     - -44.8 ps
+     - ``s_axis_tvalid`` into the 568 data enables
+   * - logic depth
+     - 74
+     - -40.0 ps
+     - the cursor's ``prb`` to ``out_beam``, the mask popcounts
+   * - wire length, SRAM
+     - 0
+     -
+     -
+   * - data transition
+     - 3 pins
+     - 93.2 ps
+     - one cell and its neighbours, both modes
+
+Hold passed everywhere with 10 ps uncertainty (+9.1 ps at FF). No SRAM or
+wire-length path failed, so the floorplan stays. The depth class is only the
+margin that A0's own synthesis and repair left at 904 ps.
+
+Closure
+~~~~~~~
+
+Every run below was routed and timed by the sign-off's timing groups, and the
+grade's layout by its full sign-off. The figures are the worst setup at SS,
+and the run record ``route_1228.rst`` has the full table.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Decision
+     - Run
+     - Worst setup
+     - Outcome
+   * - synthesis and repair against 813 ps, A0's RTL
+     - route-1228-1
+     - +39.7 ps (``s_axis_tvalid``)
+     - kept; the depth and fan-out classes close by Vt and sizing
+   * - ``read_select`` in ten flops, ``prb`` in three, with the ingress
+       change
+     - route-1228-2
+     - +26.0 ps (``mask_select`` to ``group_base_q``)
+     - dropped
+   * - ``s_axis_tvalid`` out of the data flops' enables
+     - route-1228-3
+     - +30.2 ps (``read_select`` to ``group_base_q``)
+     - kept; the port paths stay above 60 ps
+   * - setup repaired to a 25 ps margin
+     - route-1228-4
+     - +44.7 ps
+     - kept
+   * - slew target 84 ps
+     - route-1228-5
+     - +57.6 ps
+     - closed, but at 53.42% utilization
+   * - setup repair without buffers, slew target 88 ps, no capacitance
+       margin
+     - route-1228-12
+     - +68.8 ps (signoff-1228-2)
+     - kept; the grade's layout
+
+The ingress change is the fix of the port class at its cause. The data flops
+load whenever the head or skid would load, and only ``head_valid``,
+``skid_valid`` and the ready flop see ``s_axis_tvalid``. A beat loaded while
+``tvalid`` is low is never read, because its valid bit stays low. It adds or
+removes no register, so the cycle behaviour at the ports is A0's.
+
+Replication did not pay. Each ``mask_select`` copy still drives the 64 select
+inputs of its PRB and, through the popcounts, every group base, so its tree
+kept four stages. Synthesis also saw a faster select and spent less SLVT on it
+(5.3% of cells against 8.6%), and the prefix path behind it lost more than the
+tree gained. The worst path was 14 ps worse than in route-1228-1.
+
+Route-1228-1 and route-1228-3 time the same path at +43 and +30 ps with the
+same flow, a spread that comes from the synthesized netlist alone. The grade's
+settings (``flow/settings_1228.tcl``) therefore give the flow margins of its
+own, and the last of them were chosen for area:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Setting
+     - A0
+     - Grade
+     - Reason
+   * - setup margin in repair
+     - 0 ps
+     - 25 ps
+     - covers the netlist spread; +14.5 ps at the sign-off for 192 um2
+       (route-1228-4)
+   * - setup repair moves
+     - every kind
+     - sizing and Vt swaps, no buffers
+     - its buffers cost area on the fixed outline, and with the 88 ps slew
+       target the layout came out faster without them (route-1228-9, -12)
+   * - slew target
+     - 86 ps (28% inside 120 ps)
+     - 88 ps (2% inside 90 ps), no capacitance margin
+     - the routed repair holds its target on the sign-off's extraction
+       (aimed at 78 ps, read 77.8 ps), so a small margin is enough and saves
+       buffers (route-1228-10)
+   * - hold margin beyond the uncertainty
+     - 11 ps
+     - 4 ps
+     - no ECO follows the grade, so the margin only covers the 0.5 ps by
+       which the sign-off reads hold below the flow
+
+Route-1228-12 is the grade's layout. At its sign-off (run signoff-1228-2) the
+worst setup is +68.8 ps at SS, from the ingress head into the mask table's
+popcounts, the worst hold +6.2 ps at FF with the 10 ps uncertainty, and the
+worst data transition 81.1 ps at SS. SLVT is 7.9% of its cells, under the 25%
+limit.
+
+Utilization
+~~~~~~~~~~~
+
+The outline is A0's and cannot grow, so utilization follows the logic that
+timing at 813 ps takes. A0 measures 52.17% with 7,573 um2 of standard cells.
+Route-1228-5 needed 8,165 um2 (53.42%), of which 532 um2 more buffers and
+inverters than A0's, repair's answer to the shorter period. Recovery after
+setup repair (route-1228-6), synthesis against the whole period
+(route-1228-7) and a 10 ps setup margin (route-1228-8) did not bring it below
+52.9%. Setup repair without buffers and the 88 ps slew target took
+route-1228-12 to 7,905 um2 and 52.87%. What is left over A0 is about 300 um2
+of slew buffers and 137 um2 of larger logic cells, and the check's upper bound
+of 52.5% would need about 90 um2 less. Utilization therefore stays open for
+the grade, at 52.87% against 52%.
+
 Verification
 ------------
 
@@ -422,3 +682,8 @@ The RTL is frozen at commit 09eb94c, the first whole RTL, which passed every
 run of the testbench and was taken through layout and sign-off. Every later
 change to ``rtl/`` needs a reason from a report, a review or a failing test,
 and is listed in the README.
+
+The 1228.8 MHz grade leaves ``rtl/`` as released, so that A0 and B0 still
+rebuild to the same layouts. Its one RTL difference, the ingress data enables,
+is a patch (``grade/1228/rtl.patch``) that make applies to a copy in
+``build/rtl_1228/``.
