@@ -565,29 +565,28 @@ parasitics and timing models are its own. ``make views`` writes its views into
      - 90 ps, as B0
    * - clock skew budget at the pins
      - 18 ps
-     - 13 ps
+     - 12 ps
    * - worst setup slack, SS
      - 42.9 ps
-     - 68.8 ps
+     - 48.8 ps
    * - worst hold slack, FF, at the delivery's uncertainty
      - 14.1 ps
-     - 6.2 ps
+     - 6.3 ps
    * - worst data transition, SS
      - 93.2 ps
-     - 81.1 ps
+     - 84.4 ps
 
-The A0 figures are of run signoff-6 and the grade's of run signoff-1228-2.
+The A0 figures are of run signoff-6 and the grade's of run signoff-1228-3,
+the full sign-off of the grade's layout (route-1228-15).
 The port delays of the neighbours stay as they are in ps, so the parser and
 the detector need no change, but each port's share of the shorter cycle is
 smaller. The hand-off constraints of the grade carry its own mean register
 clock arrivals in their headers, which differ from A0's, and the 10 ps hold
 uncertainty and 90 ps transition limit.
 
-The figures of this section are of run signoff-1228-2 on route-1228-12. The
-grade's released layout is route-1228-15, the same settings with
-``s_axis_tuser[26]`` fixed at A0's place, so every pin is now A0's; its
-sign-off (signoff-1228-3) read +48.8 ps of setup at SS, +6.3 ps of hold at FF
-and 131.6 mW, and these tables were not measured again on it.
+All 853 signal pins are at A0's places, on A0's layers and with A0's shapes,
+the section-start bit ``s_axis_tuser[26]`` included, so a top floorplanned on
+A0 needs no change at the block's edges.
 
 Clock delivery
 ~~~~~~~~~~~~~~
@@ -596,7 +595,7 @@ The grade has the same crossings as A0 (five counter-clear samples into
 ``clk_core``, 32 read-data flops into ``clk_cfg`` and the scan lockup latches),
 timed at one core period. We measured them as for A0, in a plain OpenSTA
 session on the grade's routed netlist and the sign-off's extraction of run
-signoff-1228-2, with the grade's functional constraints.
+signoff-1228-3, with the grade's functional constraints.
 
 .. list-table::
    :header-rows: 1
@@ -607,31 +606,31 @@ signoff-1228-2, with the grade's functional constraints.
      - FF
    * - ``clk_cfg`` to ``clk_core``
      - setup
-     - 584.6 ps
-     - 680.0 ps
+     - 596.0 ps
+     - 686.8 ps
    * - ``clk_cfg`` to ``clk_core``
      - hold
-     - 50.7 ps
-     - 18.9 ps
+     - 51.7 ps
+     - 17.9 ps
    * - ``clk_core`` to ``clk_cfg``
      - setup
-     - 260.6 ps
-     - 320.5 ps
+     - 263.6 ps
+     - 321.5 ps
    * - ``clk_core`` to ``clk_cfg``
      - hold
-     - 57.7 ps
-     - 22.5 ps
+     - 60.8 ps
+     - 24.7 ps
 
 The tightest is the hold of a counter clear sampled into ``clk_core`` at FF
-(``clear_request[4]`` into ``clear_sample[4]``), 18.9 ps with the grade's
+(``clear_request[0]`` into ``clear_sample[0]``), 17.9 ps with the grade's
 10 ps hold uncertainty, which a ``clk_cfg`` earlier than ``clk_core`` takes
 away. In A0 and B0 it was the read-data sample in the other direction, and
-here that one follows at 22.5 ps. Less the 5 ps that the views check allows,
-rounded down, the budget is 13 ps: ``clk_core`` and ``clk_cfg`` must reach the
-grade's pins within 13 ps of each other, either way, at every corner. This is
-5 ps tighter than for A0 and B0. Inside the block the grade's two trees end
-with mean arrivals 4.6 ps apart at SS and 0.9 ps at FF, ``clk_cfg`` the
-earlier, in run signoff-1228-2.
+here that one follows at 24.7 ps. Less the 5 ps that the views check allows,
+rounded down, the budget is 12 ps: ``clk_core`` and ``clk_cfg`` must reach the
+grade's pins within 12 ps of each other, either way, at every corner. This is
+6 ps tighter than for A0 and B0. Inside the block the grade's two trees end
+with mean arrivals 5.4 ps apart at SS and 2.7 ps at FF, ``clk_cfg`` the
+earlier, in run signoff-1228-3.
 
 Port timing
 ~~~~~~~~~~~
@@ -649,37 +648,39 @@ sign-off's own reports hold the same path they agree within 1 ps.
      - Hold, FF
    * - ``s_axis_*`` inputs
      - 360 ps in
-     - 158.7 ps
-     - 15.5 ps
+     - 142.1 ps
+     - 10.2 ps
    * - ``s_axis_tready``
      - 400 ps out
-     - 222.0 ps
-     - 62.1 ps
+     - 247.7 ps
+     - 50.3 ps
    * - ``det_*`` inputs
      - 405 ps in
-     - 109.5 ps
-     - 21.2 ps
+     - 95.7 ps
+     - 18.1 ps
    * - ``det_*`` outputs
      - 360 ps out
-     - 215.1 ps
-     - 43.0 ps
+     - 203.4 ps
+     - 48.1 ps
    * - ``s_axil_*`` inputs
      - 900 ps in, of ``clk_cfg``
-     - 366.3 ps
-     - 47.0 ps
+     - 363.2 ps
+     - 44.8 ps
    * - ``s_axil_*`` outputs
      - 900 ps out, of ``clk_cfg``
-     - 390.7 ps
-     - 92.5 ps
+     - 395.9 ps
+     - 98.0 ps
    * - ``rst_core_n``, ``rst_cfg_n``
      - half a period of their own clock
-     - 164.2 ps
-     - 14.3 ps
+     - 144.4 ps
+     - 13.0 ps
 
-All figures are of run signoff-1228-2. In the grade ``s_axis_tvalid`` no
-longer enables the 568 data flops of the ingress skid buffer, so the worst
-ingress input is an ordinary data bit into its head flop. The tightest setup
-is the tile release into ``det_req_ready``.
+All figures are of run signoff-1228-3. In the grade ``s_axis_tvalid`` no
+longer enables the 568 data flops of the ingress skid buffer, so its worst
+path is the one into the ready flop, one flop and a wire like the other
+ports. The tightest setup is the tile release into ``det_tile_ready``, and
+the tightest hold a data bit into its skid flop (``s_axis_tdata[186]``),
+10.2 ps with the 10 ps uncertainty.
 
 Power and static drop
 ~~~~~~~~~~~~~~~~~~~~~
@@ -699,21 +700,21 @@ access. Its power is taken as for A0, at TT on the ``workload`` run.
      - 2.94 mW
    * - flops and latches
      - 6.02 mW
-     - 6.63 mW
+     - 6.64 mW
    * - logic
      - 9.54 mW
-     - 11.69 mW
+     - 11.90 mW
    * - SRAMs
      - 98.97 mW
-     - 110.23 mW
+     - 110.16 mW
    * - total
      - 117.26 mW
-     - 131.50 mW
+     - 131.64 mW
 
 The SRAMs are 84% of the grade's total, and their figure is an estimate: 67.2
 mW for the twelve at 5.6 mW each, on top of 43.0 mW that the kit's SRAM model
 gives at the workload's activity. Leakage is 1.7 mW of the total. Four blocks
-draw about 526 mW, or 751 mA at 0.7 V.
+draw about 527 mW, or 752 mA at 0.7 V.
 
 .. list-table::
    :header-rows: 1
@@ -724,15 +725,15 @@ draw about 526 mW, or 751 mA at 0.7 V.
      - Left to the top
    * - ``VDD``
      - 3% (21 mV)
-     - 1.09% (7.7 mV)
-     - 1.9% (13.3 mV)
+     - 1.09% (7.6 mV)
+     - 1.9% (13.4 mV)
    * - ``VSS``
      - 3% (21 mV)
-     - 0.94% (6.5 mV)
-     - 2.1% (14.5 mV)
+     - 0.87% (6.1 mV)
+     - 2.1% (14.9 mV)
 
 The A0 power figures are of run signoff-6, and all of the grade's of run
-signoff-1228-2. The grade's static drop is measured in the same way as A0's,
+signoff-1228-3. The grade's static drop is measured in the same way as A0's,
 from ideal supplies at its M9 pins at the workload's power, and is about
 0.1 point above A0's on ``VDD``, so the top's grid has that much less to
 spend.

@@ -596,7 +596,11 @@ and the run record ``route_1228.rst`` has the full table.
        margin
      - route-1228-12
      - +68.8 ps (signoff-1228-2)
-     - kept; the grade's layout
+     - kept
+   * - ``s_axis_tuser[26]`` fixed at its A0 pin place
+     - route-1228-15
+     - +48.8 ps (signoff-1228-3)
+     - the grade's layout
 
 The ingress change is the fix of the port class at its cause. The data flops
 load whenever the head or skid would load, and only ``head_valid``,
@@ -644,11 +648,17 @@ own, and the last of them were chosen for area:
      - no ECO follows the grade, so the margin only covers the 0.5 ps by
        which the sign-off reads hold below the flow
 
-Route-1228-12 is the grade's layout. At its sign-off (run signoff-1228-2) the
-worst setup is +68.8 ps at SS, from the ingress head into the mask table's
-popcounts, the worst hold +6.2 ps at FF with the 10 ps uncertainty, and the
-worst data transition 81.1 ps at SS. SLVT is 7.9% of its cells, under the 25%
-limit.
+Route-1228-15 is the grade's layout. It is route-1228-12 with one change:
+the section-start bit ``s_axis_tuser[26]``, the one port that A0's frozen pins
+lack, is fixed at its A0 place (``flow/pins_1228.tcl``), where the pin placer
+had put it 3.3 um away. Every pin of the grade is now A0's. The flow ends at
++42.1 ps of routed slack. At its full sign-off (run signoff-1228-3) the worst
+setup is +48.8 ps at SS, from the mask table's ``read_select`` into the prefix
+network's group bases, the worst hold +6.3 ps at FF with the 10 ps
+uncertainty, and the worst data transition 84.4 ps at SS. SLVT is 8.9% of its
+cells, under the 25% limit. The 20 ps of setup lost against route-1228-12 is
+the spread that one small change brings through placement and repair, which
+the 25 ps setup margin is there to cover.
 
 Utilization
 ~~~~~~~~~~~
@@ -660,10 +670,11 @@ inverters than A0's, repair's answer to the shorter period. Recovery after
 setup repair (route-1228-6), synthesis against the whole period
 (route-1228-7) and a 10 ps setup margin (route-1228-8) did not bring it below
 52.9%. Setup repair without buffers and the 88 ps slew target took
-route-1228-12 to 7,905 um2 and 52.87%. What is left over A0 is about 300 um2
-of slew buffers and 137 um2 of larger logic cells, and the check's upper bound
-of 52.5% would need about 90 um2 less. Utilization therefore stays open for
-the grade, at 52.87% against 52%.
+route-1228-12 to 7,905 um2 and 52.87%, and what was left over A0 there was
+about 300 um2 of slew buffers and 137 um2 of larger logic cells. The grade's
+layout, route-1228-15, measures 7,860 um2 and 52.78%, and the check's upper
+bound of 52.5% would need about 130 um2 less. Utilization therefore stays
+open for the grade, at 52.78% against 52%.
 
 Verification
 ------------

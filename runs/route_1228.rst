@@ -226,5 +226,5 @@ through placement and repair, which the setup margin absorbs.
 
 What is left over A0 is about 300 um2 of slew buffers (7,416 against 5,501
 in A0, route-1228-12) and 137 um2 of larger logic cells, and 52.5% needs
-about 60 um2 less. Utilization stays open for the grade at 52.78%, in
+about 130 um2 less (0.28% of the 47,123 um2 core). Utilization stays open for the grade at 52.78%, in
 ``tb/pending`` and the README.
