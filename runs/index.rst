@@ -483,3 +483,14 @@ cell area without SRAMs.
      - 7,860
      - 52.78%
      - ``signoff_1228.rst``
+   * - release-2
+     - ddabaae
+     - make signoff under the release bars from a fresh clone: A0, B0 and the grade, SIGNOFF PASS each; grade utilization open
+     - +42.9 / +48.8
+     - 0
+     - +14.1 / +6.3
+     - 0
+     - 0
+     - 7,573 / 7,860
+     - 52.17% / 52.78%
+     - ``release_2.rst``
