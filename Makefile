@@ -13,6 +13,9 @@ A0_RESULTS := $(BUILD)/fhrx
 
 # GRADE=1228 builds the 1228.8 MHz grade in folders of its own, from a copy of
 # the RTL with the grade's patch, with its own constraints and settings.
+# GRADE=2to1 builds the 2:1 outline derivative in a folder of its own, from
+# A0's synthesized netlist, with its own constraints, settings, floorplan and
+# pins.
 GRADE ?=
 ifeq ($(GRADE),)
 SIGNOFF_CONFIG := signoff/fhrx.toml
@@ -22,6 +25,20 @@ CONSTRAINTS := constraints/fhrx_func.sdc
 SHIFT_CONSTRAINTS := constraints/fhrx_shift.sdc
 GRADE_SETTINGS :=
 GRADE_FLOW_FILES :=
+else ifeq ($(GRADE),2to1)
+SIGNOFF_CONFIG := signoff/fhrx-2to1.toml
+RESULTS := $(BUILD)/fhrx_2to1
+SYNTH_DIR := $(BUILD)/synth
+SYNTH_CONSTRAINTS := constraints/fhrx_func.sdc
+CONSTRAINTS := constraints/fhrx_2to1_func.sdc constraints/fhrx_func.sdc
+SHIFT_CONSTRAINTS := constraints/fhrx_2to1_shift.sdc constraints/fhrx_shift.sdc
+GRADE_SETTINGS := flow/settings_2to1.tcl
+GRADE_FLOW_FILES := flow/settings_2to1.tcl flow/port_buffers_2to1.tcl flow/crossings_2to1.tcl
+FLOORPLAN_SCRIPT := flow/floorplan_2to1.tcl
+FLOORPLAN_FILES := flow/floorplan_2to1.tcl flow/pins_2to1.tcl
+EQUIV_WORK := $(BUILD)/equiv_2to1
+OWN_CHECKS_NAME := fhrx-2to1
+XCHECK_DIR := $(BUILD)/xcheck_2to1
 else ifeq ($(GRADE),1228)
 SIGNOFF_CONFIG := signoff/fhrx-1228.toml
 RESULTS := $(BUILD)/fhrx_1228
@@ -37,8 +54,13 @@ XCHECK_DESIGN := design-1228.json
 OWN_CHECKS_NAME := fhrx-1228
 XCHECK_DIR := $(BUILD)/xcheck_1228
 else
-$(error GRADE is empty for A0 or 1228)
+$(error GRADE is empty for A0, 1228 or 2to1)
 endif
+
+# A0's floorplan, pins and synthesis constraints unless the build names its own
+FLOORPLAN_SCRIPT ?= flow/floorplan.tcl
+FLOORPLAN_FILES ?= flow/floorplan.tcl flow/pins.tcl
+SYNTH_CONSTRAINTS ?= $(CONSTRAINTS)
 
 LOGS := $(RESULTS)/logs
 REPORTS := $(RESULTS)/reports
@@ -46,8 +68,8 @@ export RESULTS_DIR := $(RESULTS)
 export SDC_FILE := $(firstword $(CONSTRAINTS))
 export SHIFT_SDC_FILE := $(firstword $(SHIFT_CONSTRAINTS))
 export GRADE_SETTINGS
-SYNTH_SDC := $(firstword $(CONSTRAINTS))
-SYNTH_SDC_SOURCED := $(wordlist 2,9,$(CONSTRAINTS))
+SYNTH_SDC := $(firstword $(SYNTH_CONSTRAINTS))
+SYNTH_SDC_SOURCED := $(wordlist 2,9,$(SYNTH_CONSTRAINTS))
 
 SYNTH_NETLIST := $(SYNTH_DIR)/fhrx.v
 EQUIV_NETLIST := $(RESULTS)/3_place.v
@@ -88,12 +110,12 @@ $(RESULTS)/1_synth.v: $(RESULTS)/1_synth.sum
 	cp $(SYNTH_NETLIST) $@
 
 # floorplan and power grid
-$(RESULTS)/2_1_floorplan.sum: $(RESULTS)/1_synth.sum flow/floorplan.tcl flow/pins.tcl $(wildcard flow/scan_swap.tcl) \
+$(RESULTS)/2_1_floorplan.sum: $(RESULTS)/1_synth.sum $(FLOORPLAN_FILES) flow/floorplan_common.tcl $(wildcard flow/scan_swap.tcl) \
 		$(SETTINGS) $(CONSTRAINTS) FORCE | $(RESULTS)/1_synth.v
 	$(stamp)
 
 $(RESULTS)/2_1_floorplan.odb: $(RESULTS)/2_1_floorplan.sum
-	$(call stage,flow/floorplan.tcl)
+	$(call stage,$(FLOORPLAN_SCRIPT))
 
 $(RESULTS)/2_floorplan.sum: $(RESULTS)/2_1_floorplan.sum flow/pdn.tcl $(SETTINGS) FORCE | $(RESULTS)/2_1_floorplan.odb
 	$(stamp)
@@ -226,6 +248,12 @@ grade-%: rtl-1228
 
 .PHONY: rtl-1228
 
+# 2:1 outline derivative
+# Its flow, checks and targets are the top's with GRADE=2to1, on A0's
+# synthesized netlist.
+2to1-%:
+	$(MAKE) GRADE=2to1 $*
+
 # hand-off views
 # A0's views come from the signed-off layout and B0's from the ECO, each in a
 # folder of its own with the same file names. The layouts are named by their
@@ -304,10 +332,18 @@ $(eval $(call views,grade-1228,$(VIEWS_1228),$(abspath $(GRADE_1228_RESULTS))/6_
 	constraints/fhrx_1228_func.sdc constraints/fhrx_func.sdc,constraints/fhrx_1228_shift.sdc constraints/fhrx_shift.sdc,\
 	fhrx_1228,$(GRADE_1228_RESULTS)/logs))
 
+# The derivative's views come from its own layout, whichever GRADE make runs with.
+DERIVATIVE_RESULTS := $(BUILD)/fhrx_2to1
+VIEWS_2TO1 := $(DERIVATIVE_RESULTS)/views
+$(eval $(call views,2to1,$(VIEWS_2TO1),$(abspath $(DERIVATIVE_RESULTS))/6_final,\
+	constraints/fhrx_2to1_func.sdc constraints/fhrx_func.sdc,constraints/fhrx_2to1_shift.sdc constraints/fhrx_shift.sdc,\
+	fhrx_2to1,$(DERIVATIVE_RESULTS)/logs))
+
 views-a0: $(call view_files,$(VIEWS_A0))
 views-b0: $(call view_files,$(VIEWS_B0))
 views-1228: $(call view_files,$(VIEWS_1228))
-views: views-a0 views-b0 views-1228
+views-2to1: $(call view_files,$(VIEWS_2TO1))
+views: views-a0 views-b0 views-1228 views-2to1
 
 # Each corner and mode of the views is timed by OpenSTA alone and compared
 # with the sign-off's worst slacks of the same layout.
@@ -326,7 +362,11 @@ views-check-1228: views-1228
 	$(VIEWS_CHECK) --stepping grade-1228 --views $(VIEWS_1228) --layout $(GRADE_1228_RESULTS)/6_final.def \
 		--report $(BUILD)/signoff/fhrx-1228/report.json --out $(GRADE_1228_RESULTS)/views_check
 
-views-check: views-check-a0 views-check-b0 views-check-1228
+views-check-2to1: views-2to1
+	$(VIEWS_CHECK) --stepping 2to1 --views $(VIEWS_2TO1) --layout $(DERIVATIVE_RESULTS)/6_final.def \
+		--report $(BUILD)/signoff/fhrx-2to1/report.json --out $(DERIVATIVE_RESULTS)/views_check
+
+views-check: views-check-a0 views-check-b0 views-check-1228 views-check-2to1
 
 # The check must fail on A0's views with the ingress budget 100 ps later, with
 # a view missing, with a sign-off figure that is not a number, and with a
@@ -363,8 +403,8 @@ views-check-selftest: views-a0
 	@grep "^FAIL" $(VIEWS_BAD)/check.txt
 	@echo "views check fails a moved budget, a missing view, a sign-off figure that is not a number and a timer without figures"
 
-.PHONY: views views-a0 views-b0 views-1228 views-check views-check-a0 views-check-b0 views-check-1228 \
-	views-check-selftest
+.PHONY: views views-a0 views-b0 views-1228 views-2to1 views-check views-check-a0 views-check-b0 views-check-1228 \
+	views-check-2to1 views-check-selftest
 
 # floorplan and scan targets on a placed layout
 CHECK_FLOORPLAN = $(PYTHON) flow/check_floorplan.py --settings flow/settings.tcl
@@ -372,15 +412,30 @@ CHECK_FLOORPLAN = $(PYTHON) flow/check_floorplan.py --settings flow/settings.tcl
 check-floorplan: $(RESULTS)/3_place.def
 	$(CHECK_FLOORPLAN) --def $< --stage place
 
-check-floorplan-selftest:
+# The bad floorplans are checked against their own outline's settings,
+# whichever GRADE make runs with.
+check-floorplan-selftest: check-floorplan-2to1-selftest
 	@mkdir -p $(BUILD)
-	@if $(CHECK_FLOORPLAN) --def tests/cases/floorplan_bad.def --stage place \
+	@if GRADE_SETTINGS= $(CHECK_FLOORPLAN) --def tests/cases/floorplan_bad.def --stage place \
 			> $(BUILD)/floorplan_bad.txt 2>&1; then \
 		cat $(BUILD)/floorplan_bad.txt; echo "floorplan check passed a bad floorplan"; exit 1; fi
 	@for rule in outline utilization keep-outs pin-sides macro-orientation channels chains routing-layers; do \
 		grep -q "^FAIL $$rule" $(BUILD)/floorplan_bad.txt \
 			|| { cat $(BUILD)/floorplan_bad.txt; echo "floorplan check missed $$rule"; exit 1; }; done
 	@echo "floorplan check fails the bad floorplan on every rule"
+
+check-floorplan-2to1-selftest:
+	@mkdir -p $(BUILD)
+	@if GRADE_SETTINGS=flow/settings_2to1.tcl $(CHECK_FLOORPLAN) --def tests/cases/floorplan_2to1_bad.def --stage place \
+			> $(BUILD)/floorplan_2to1_bad.txt 2>&1; then \
+		cat $(BUILD)/floorplan_2to1_bad.txt; echo "floorplan check passed a bad 2:1 floorplan"; exit 1; fi
+	@for rule in outline keep-outs pin-sides pin-order macro-orientation channels; do \
+		grep -q "^FAIL $$rule" $(BUILD)/floorplan_2to1_bad.txt \
+			|| { cat $(BUILD)/floorplan_2to1_bad.txt; echo "floorplan check missed $$rule on the 2:1 outline"; exit 1; }; done
+	@grep "^FAIL" $(BUILD)/floorplan_2to1_bad.txt
+	@echo "floorplan check fails the bad 2:1 floorplan on outline, keep-outs, pin sides, pin order, SRAM row and channels"
+
+.PHONY: check-floorplan-2to1-selftest
 
 # The CI's part of the flow stops at the placement, which is legalised for
 # the checks on its DEF.
@@ -401,7 +456,7 @@ model-test:
 
 # The CI's steps, each a target of its own; .ci/run counts them.
 CI_STEPS := bench model-test ci-flow equiv equiv-selftest early check-floorplan-selftest \
-	grade-ci-flow grade-early lockstep lockstep-selftest
+	grade-ci-flow grade-early lockstep lockstep-selftest 2to1-ci-flow 2to1-early
 
 ci: $(CI_STEPS)
 
@@ -412,8 +467,9 @@ model:
 # The whole sign-off: the flow to GDS, the sign-off command, the project's own
 # checks of the targets that the command does not measure, then the B0 ECO on
 # the signed-off layout, its own sign-off and own checks, then the 1228.8 MHz
-# grade's layout, sign-off and own checks, and the hand-off views of all three
-# with their plain timing check. SIGNOFF_FLAGS passes --release or --record to
+# grade's layout, sign-off and own checks, the 2:1 outline derivative's
+# layout, sign-off and own checks, and the hand-off views of all four with
+# their plain timing check. SIGNOFF_FLAGS passes --release or --record to
 # every sign-off run.
 SIGNOFF_FLAGS ?=
 
@@ -433,6 +489,9 @@ signoff: all
 	signoff run signoff/fhrx-1228.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 	$(MAKE) grade-own-checks
 	$(MAKE) lockstep
+	$(MAKE) 2to1-all
+	signoff run signoff/fhrx-2to1.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
+	$(MAKE) 2to1-own-checks
 	$(MAKE) views-check
 
 clean:

@@ -11,13 +11,16 @@ import sys
 SETTING_NAMES = [
     "core_rows", "row_height", "core_margin", "target_utilization", "sram_master", "sram_count",
     "sram_name_pattern", "channel_width", "sram_halo", "route_layer_max", "signal_layers",
-    "tap_distance", "tech_lef", "cell_lefs", "sram_lef",
+    "tap_distance", "tech_lef", "cell_lefs", "sram_lef", "outline_style", "die_aspect_range", "die_area_range",
+    "sram_row_bottom", "north_order", "south_order", "west_order",
 ]
 CLOCK_PORTS = {"clk_core", "clk_cfg", "rst_core_n", "rst_cfg_n"}
 MIN_CHANNEL_UM = 15.0
 SCAN_CHAINS = 16
 CHAIN_SPREAD = 0.02
 ASPECT_RANGE = (3.5, 4.5)
+PIN_LAYERS = {"north": {"M5", "M7"}, "south": {"M5", "M7"}, "west": {"M4", "M6"}}
+BUS_BIT = re.compile(r"^(.*)\[(\d+)\]$")
 PLACE_UTILIZATION_FLOOR = 0.10
 PLACE_UTILIZATION_CEILING = 0.02
 ROUTE_UTILIZATION_TOLERANCE = 0.01
@@ -25,8 +28,19 @@ ROUTE_UTILIZATION_TOLERANCE = 0.01
 PASS_THROUGH = re.compile(r"^(BUF|INV|HB\d|DLL|DHL)")
 
 
+# A setting that the sourced files leave unset is left out, and a list that
+# spans lines is printed on one.
+SHOW_SETTINGS = """
+foreach name {%s} {
+    if {[info exists $name]} {
+        puts "$name\\t[string map {"\\n" " "} [set $name]]"
+    }
+}
+"""
+
+
 def read_settings(path):
-    script = f"source {{{path}}}\n" + "".join(f'puts "{name}\\t${name}"\n' for name in SETTING_NAMES)
+    script = f"source {{{path}}}\n" + SHOW_SETTINGS % " ".join(SETTING_NAMES)
     result = subprocess.run(["tclsh"], input=script, capture_output=True, text=True, check=False)
     if result.returncode != 0:
         raise SystemExit(f"cannot read {path}: {result.stderr.strip()}")
@@ -79,10 +93,10 @@ class Layout:
             self.units = int(match.group(1))
         match = re.search(r"DIEAREA\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s*\(\s*(-?\d+)\s+(-?\d+)\s*\)", text)
         self.die = tuple(int(value) / self.units for value in match.groups())
-        for match in re.finditer(r"^ROW\s+\S+\s+\S+\s+(-?\d+)\s+(-?\d+)\s+\S+\s+DO\s+(\d+)\s+BY\s+(\d+)\s+STEP\s+(\d+)\s+(\d+)",
+        for match in re.finditer(r"^ROW\s+(\S+)\s+\S+\s+(-?\d+)\s+(-?\d+)\s+\S+\s+DO\s+(\d+)\s+BY\s+(\d+)\s+STEP\s+(\d+)\s+(\d+)",
                                  text, re.M):
-            x, y, count_x, count_y, step_x, step_y = map(int, match.groups())
-            self.rows.append((x, y, count_x, step_x))
+            x, y, count_x, count_y, step_x, step_y = map(int, match.groups()[1:])
+            self.rows.append((match.group(1), x, y, count_x, step_x))
         self._components(self._section(text, "COMPONENTS"))
         self._pins(self._section(text, "PINS"))
         self._nets(self._section(text, "NETS"), self.routed_layers, True)
@@ -137,9 +151,13 @@ class Layout:
 
     def core(self):
         """The extent of the rows, which is what readers of a DEF take for the core."""
-        boxes = [(x, y, x + count * step, y) for x, y, count, step in self.rows]
+        boxes = [(x, y, x + count * step, y) for name, x, y, count, step in self.rows]
         return (min(box[0] for box in boxes) / self.units, min(box[1] for box in boxes) / self.units,
                 max(box[2] for box in boxes) / self.units, max(box[3] for box in boxes) / self.units + self.row_height)
+
+    def row_boxes(self):
+        return {name: (x / self.units, y / self.units, (x + count * step) / self.units, y / self.units + self.row_height)
+                for name, x, y, count, step in self.rows}
 
 
 def area(box):
@@ -150,12 +168,18 @@ def overlaps(a, b):
     return a[0] < b[2] - 1e-6 and b[0] < a[2] - 1e-6 and a[1] < b[3] - 1e-6 and b[1] < a[3] - 1e-6
 
 
+def bus_and_bit(name):
+    match = BUS_BIT.match(name)
+    return (match.group(1), int(match.group(2))) if match else (name, None)
+
+
 class Checker:
     def __init__(self, layout, settings, stage, scan_stitched):
         self.layout = layout
         self.settings = settings
         self.stage = stage
         self.scan_stitched = scan_stitched
+        self.row_style = settings.get("outline_style", "strip") == "row"
         self.failed = 0
         self.srams = {}
         pattern = re.compile(settings["sram_name_pattern"])
@@ -187,23 +211,55 @@ class Checker:
             logic = (self.layout.die[0], self.layout.die[2])
         return spans, logic
 
+    def sram_row(self):
+        """Bottom and top of the SRAMs of the row outline."""
+        boxes = [sram["box"] for sram in self.srams.values() if sram["box"]]
+        if not boxes:
+            return None
+        return min(box[1] for box in boxes), max(box[3] for box in boxes)
+
+    def middle_gap(self):
+        """What the row leaves between the groups, over the SRAMs' height."""
+        spans, _ = self.groups()
+        if 0 not in spans or 1 not in spans or spans[1][0] - spans[0][2] < 0.001:
+            return None
+        return (spans[0][2], min(spans[0][1], spans[1][1]), spans[1][0], max(spans[0][3], spans[1][3]))
+
+    def edge(self, location):
+        x, y = location
+        die = self.layout.die
+        edges = [edge for edge, on in (("west", abs(x - die[0]) < 0.5), ("east", abs(x - die[2]) < 0.5),
+                                        ("south", abs(y - die[1]) < 0.5), ("north", abs(y - die[3]) < 0.5)) if on]
+        return edges[0] if edges else "inside"
+
     def outline(self):
         problems = []
         core = self.layout.core()
         die = self.layout.die
         height = core[3] - core[1]
-        expected = int(self.settings["core_rows"]) * float(self.settings["row_height"])
-        if abs(height - expected) > 0.001:
-            problems.append(f"core height {height:.3f} um, not {expected:.3f} um")
+        if self.settings["core_rows"]:
+            expected = int(self.settings["core_rows"]) * float(self.settings["row_height"])
+            if abs(height - expected) > 0.001:
+                problems.append(f"core height {height:.3f} um, not {expected:.3f} um")
         margin = float(self.settings["core_margin"])
         gaps = (core[0] - die[0], core[1] - die[1], die[2] - core[2], die[3] - core[3])
         if any(abs(gap - margin) > 0.001 for gap in gaps):
             problems.append("core margins " + ", ".join(f"{gap:.3f}" for gap in gaps) + f" um, not {margin:.3f} um")
         aspect = (die[2] - die[0]) / (die[3] - die[1])
-        if not ASPECT_RANGE[0] <= aspect <= ASPECT_RANGE[1]:
-            problems.append(f"aspect {aspect:.2f}:1 is no 4:1 strip")
-        self.result("outline", problems, f"core {core[2] - core[0]:.3f} x {height:.3f} um, die {die[2] - die[0]:.3f} x "
-                    f"{die[3] - die[1]:.3f} um, aspect {aspect:.2f}:1")
+        sizes = f"core {core[2] - core[0]:.3f} x {height:.3f} um, die {die[2] - die[0]:.3f} x {die[3] - die[1]:.3f} um"
+        if not self.row_style:
+            if not ASPECT_RANGE[0] <= aspect <= ASPECT_RANGE[1]:
+                problems.append(f"aspect {aspect:.2f}:1 is no 4:1 strip")
+            self.result("outline", problems, f"{sizes}, aspect {aspect:.2f}:1")
+            return
+
+        low, high = map(float, self.settings["die_aspect_range"].split())
+        if not low <= aspect <= high:
+            problems.append(f"aspect {aspect:.3f}:1 outside {low:g} to {high:g}")
+        low, high = map(float, self.settings["die_area_range"].split())
+        if not low <= area(die) <= high:
+            problems.append(f"die area {area(die):.0f} um2 outside {low:.0f} to {high:.0f} um2")
+        self.result("outline", problems, f"{sizes}, aspect {aspect:.3f}:1, die area {area(die):.0f} um2")
 
     def utilization(self):
         core = self.layout.core()
@@ -244,9 +300,57 @@ class Checker:
         heights = ", ".join(f"{side} {band[3] - band[1]:.2f} um" for group, side, band in bands if group == 0)
         self.result("keep-outs", problems, f"{len(bands)} routing bands free of logic ({heights})")
 
+    def row_keep_outs(self):
+        problems = []
+        core = self.layout.core()
+        row = self.sram_row()
+        if row is None:
+            self.result("keep-outs", ["no SRAM is placed"], "")
+            return
+        bottom, top = row
+        if len({round(sram["box"][1], 3) for sram in self.srams.values() if sram["box"]}) > 1:
+            problems.append("the SRAMs stand at more than one height, not in one row")
+        flush = core[1] + float(self.settings["sram_row_bottom"])
+        if abs(bottom - flush) > 0.001:
+            problems.append(f"SRAM row at y {bottom:.3f} um, not flush with the core's south edge at {flush:.3f} um")
+
+        halo = float(self.settings["sram_halo"])
+        grown = {name: tuple(value + sign * halo for value, sign in zip(sram["box"], (-1, -1, 1, 1)))
+                 for name, sram in self.srams.items() if sram["box"]}
+        channels = []
+        for halves in self.pairs().values():
+            if sorted(halves) == [0, 1]:
+                west, east = sorted((sram["box"] for name, sram in halves.values()), key=lambda box: box[0])
+                channels.append((west[2], east[0]))
+        gap = self.middle_gap()
+        in_band = in_channels = 0
+        for name, component in self.layout.components.items():
+            master = self.layout.masters[component["master"]]
+            box = component["box"]
+            if not box or master["class"].startswith("BLOCK"):
+                continue
+            if gap and overlaps(box, gap):
+                problems.append(f"{name} in the gap between the groups")
+                continue
+            over = [sram for sram, sram_box in grown.items() if overlaps(box, sram_box)]
+            if over:
+                problems.append(f"{name} over {over[0]} or its halo")
+                continue
+            if "WELLTAP" in master["class"] or component["master"].startswith("TAPCELL"):
+                continue
+            if box[1] >= top - 0.001:
+                in_band += 1
+            elif any(left - 0.001 <= box[0] and box[2] <= right + 0.001 for left, right in channels):
+                in_channels += 1
+            else:
+                problems.append(f"{name} beside the SRAM row at x {box[0]:.2f} um, y {box[1]:.2f} um")
+        self.result("keep-outs", problems, f"one SRAM row flush with the core's south edge, {in_band} cells in the "
+                    f"{core[3] - top:.2f} um band above it and {in_channels} in its channels, none over an SRAM's halo "
+                    "or in the gap between the groups")
+
     def pin_sides(self):
         _, logic = self.groups()
-        die = self.layout.die
+        band = ((self.sram_row() or (0.0, 0.0))[1], self.layout.core()[3])
         problems = []
         rules = [("s_axis_", "north", True), ("det_", "south", True), ("s_axil_", "west", False), ("scan_", "west", False)]
         counted = collections.Counter()
@@ -257,9 +361,7 @@ class Checker:
                 problems.append(f"{name} is not placed")
                 continue
             x, y = pin["location"]
-            edges = [edge for edge, on in (("west", abs(x - die[0]) < 0.5), ("east", abs(x - die[2]) < 0.5),
-                                            ("south", abs(y - die[1]) < 0.5), ("north", abs(y - die[3]) < 0.5)) if on]
-            edge = edges[0] if edges else "inside"
+            edge = self.edge(pin["location"])
             if name in CLOCK_PORTS:
                 wanted, middle = "north", True
             else:
@@ -270,10 +372,67 @@ class Checker:
                 _, wanted, middle = found[0]
             if edge != wanted:
                 problems.append(f"{name} on the {edge} edge, not {wanted}")
-            elif middle and not logic[0] <= x <= logic[1]:
+            elif self.row_style and wanted == "west" and not band[0] < y < band[1]:
+                problems.append(f"{name} at y {y:.2f} um, outside the band above the SRAM row ({band[0]:.2f} to "
+                                f"{band[1]:.2f} um)")
+            elif self.row_style and not set(pin["layers"]) <= PIN_LAYERS[wanted]:
+                problems.append(f"{name} on {'/'.join(pin['layers'])}, not {' or '.join(sorted(PIN_LAYERS[wanted]))}")
+            elif not self.row_style and middle and not logic[0] <= x <= logic[1]:
                 problems.append(f"{name} at x {x:.2f} um, outside the middle {logic[0]:.2f} to {logic[1]:.2f} um")
             counted[wanted] += 1
-        self.result("pin-sides", problems, ", ".join(f"{count} {edge}" for edge, count in sorted(counted.items())))
+        detail = ", ".join(f"{count} {edge}" for edge, count in sorted(counted.items()))
+        if self.row_style:
+            detail += ", on their edges' layers, west pins within the band above the SRAM row"
+        self.result("pin-sides", problems, detail)
+
+    def pin_order(self):
+        problems = []
+        placed = {name: pin for name, pin in self.layout.pins.items()
+                  if pin["use"] not in ("POWER", "GROUND") and pin["location"]}
+        edge_of = {name: self.edge(pin["location"]) for name, pin in placed.items()}
+        counted = []
+        for edge in ("north", "south", "west"):
+            along = 1 if edge == "west" else 0
+            order = self.settings[f"{edge}_order"].split()
+            found = sorted((pin["location"][along], name) for name, pin in placed.items() if edge_of[name] == edge)
+            for (first, first_name), (second, second_name) in zip(found, found[1:]):
+                if abs(second - first) < 0.001:
+                    problems.append(f"{first_name} and {second_name} share a place on the {edge} edge")
+            problems += [f"{name} on the {edge} edge is not in {edge}_order" for _, name in found
+                         if bus_and_bit(name)[0] not in order]
+            sequence = [bus_and_bit(name) for _, name in found if bus_and_bit(name)[0] in order]
+
+            # each bus in one run, bits ascending
+            runs = [name for index, (name, bit) in enumerate(sequence) if index == 0 or sequence[index - 1][0] != name]
+            for name in sorted(set(runs)):
+                if runs.count(name) > 1:
+                    problems.append(f"{name} is split on the {edge} edge")
+                bits = [bit for entry, bit in sequence if entry == name and bit is not None]
+                for first, second in zip(bits, bits[1:]):
+                    if first > second:
+                        problems.append(f"{name}[{first}] lies before {name}[{second}] on the {edge} edge")
+                        break
+
+            # entries in the listed order, each on its own edge
+            seen = list(dict.fromkeys(runs))
+            listed = [entry for entry in order if entry in seen]
+            if seen != listed:
+                index = next(index for index, (got, wanted) in enumerate(zip(seen, listed)) if got != wanted)
+                problems.append(f"the {edge} edge has {seen[index]} where {edge}_order puts {listed[index]}")
+            missing = []
+            for entry in order:
+                if entry in seen:
+                    continue
+                elsewhere = sorted({edge_of[name] for name in placed if bus_and_bit(name)[0] == entry})
+                if elsewhere:
+                    problems.append(f"{entry} is listed for the {edge} edge but lies on the {' and '.join(elsewhere)} edge")
+                else:
+                    missing.append(entry)
+            if missing:
+                problems.append(f"no pin for {', '.join(missing)} of {edge}_order")
+            counted.append(f"{len(sequence)} {edge}")
+        self.result("pin-order", problems, f"{', '.join(counted)} pins in the listed order, every bus contiguous and in "
+                    "ascending bit order")
 
     def pairs(self):
         by_pair = collections.defaultdict(dict)
@@ -307,8 +466,20 @@ class Checker:
                 centre = (sram["box"][0] + sram["box"][2]) / 2
                 if (centre < middle) != (group == 0):
                     problems.append(f"{name} of group {group} lies at the {'west' if centre < middle else 'east'} end")
+        if not self.row_style:
+            self.result("macro-orientation", problems, f"{len(self.pairs())} mirrored pairs with pins facing their "
+                        "channel, group 0 west and group 1 east")
+            return
+
+        # words counted from the row's ends
+        for group, end in ((0, "west"), (1, "east")):
+            starts = sorted((min(sram["box"][0] for _, sram in halves.values()), word)
+                            for (pair_group, word), halves in self.pairs().items() if pair_group == group)
+            words = [word for _, word in (starts if group == 0 else reversed(starts))]
+            if words != sorted(words):
+                problems.append(f"group {group} has words {', '.join(map(str, words))} from its {end} end")
         self.result("macro-orientation", problems, f"{len(self.pairs())} mirrored pairs with pins facing their channel, "
-                    "group 0 west and group 1 east")
+                    "group 0 west and group 1 east, words in order from the row's ends")
 
     def channels(self):
         problems = []
@@ -327,12 +498,35 @@ class Checker:
         core = self.layout.core()
         boxes = sorted((sram["box"] for sram in self.srams.values() if sram["box"]), key=lambda box: box[0])
         edges = [core[0]] + [edge for box in boxes for edge in (box[0], box[2])] + [core[2]]
+        middle = self.middle_gap() if self.row_style else None
         for left, right in zip(edges[0::2], edges[1::2]):
             gap = right - left
-            if 0.001 < gap < MIN_CHANNEL_UM:
-                problems.append(f"gap of {gap:.3f} um at x {left:.3f} um, too narrow for tapped rows")
+            if not 0.001 < gap < MIN_CHANNEL_UM:
+                continue
+            if middle and abs(left - middle[0]) < 0.001 and abs(right - middle[2]) < 0.001:
+                continue
+            problems.append(f"gap of {gap:.3f} um at x {left:.3f} um, too narrow for tapped rows")
         shown = f"narrowest {min(widths):.2f} um" if widths else "none"
-        self.result("channels", problems, f"{len(widths)} channels, {shown}; other gaps abut or exceed {MIN_CHANNEL_UM:g} um")
+        if not self.row_style:
+            self.result("channels", problems, f"{len(widths)} channels, {shown}; other gaps abut or exceed "
+                        f"{MIN_CHANNEL_UM:g} um")
+            return
+
+        # A gap between the groups too narrow for tapped rows must be cut and
+        # blocked, or it takes cells without taps.
+        held = "no gap between the groups"
+        if middle and middle[2] - middle[0] < MIN_CHANNEL_UM:
+            rows = [name for name, box in self.layout.row_boxes().items() if overlaps(box, middle)]
+            cells = [name for name, component in self.layout.components.items()
+                     if component["box"] and component["master"] != self.settings["sram_master"]
+                     and overlaps(component["box"], middle)]
+            problems += [f"row {name} in the {middle[2] - middle[0]:.3f} um gap between the groups" for name in rows]
+            problems += [f"{name} in the {middle[2] - middle[0]:.3f} um gap between the groups" for name in cells]
+            held = f"the {middle[2] - middle[0]:.3f} um gap between the groups holds no row or cell"
+        elif middle:
+            held = f"the gap between the groups is {middle[2] - middle[0]:.3f} um"
+        self.result("channels", problems, f"{len(widths)} channels, {shown}; {held}; other gaps abut or exceed "
+                    f"{MIN_CHANNEL_UM:g} um")
 
     def chains(self):
         loads = collections.defaultdict(list)
@@ -451,10 +645,13 @@ def main():
     layout = Layout(args.def_file, masters, float(settings["row_height"]))
     stitched = os.path.exists(os.path.join(os.path.dirname(args.settings), "scan_stitch.tcl"))
     checker = Checker(layout, settings, args.stage, stitched)
-    for rule in (checker.outline, checker.utilization, checker.keep_outs, checker.pin_sides,
-                 checker.macro_orientation, checker.channels, checker.chains, checker.routing_layers):
+    rules = [checker.outline, checker.utilization, checker.keep_outs, checker.pin_sides,
+             checker.macro_orientation, checker.channels, checker.chains, checker.routing_layers]
+    if checker.row_style:
+        rules[2:4] = [checker.row_keep_outs, checker.pin_sides, checker.pin_order]
+    for rule in rules:
         rule()
-    print(f"floorplan check: {checker.failed} of 8 rules failed on {args.def_file}")
+    print(f"floorplan check: {checker.failed} of {len(rules)} rules failed on {args.def_file}")
     return 1 if checker.failed else 0
 
 

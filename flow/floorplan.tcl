@@ -2,6 +2,7 @@
 
 source flow/settings.tcl
 source flow/load.tcl
+source flow/floorplan_common.tcl
 
 read_verilog $results_dir/1_synth.v
 link_design $design
@@ -18,10 +19,6 @@ if {[file exists flow/scan_swap.tcl]} {
 }
 
 # outline
-proc master_area {master} {
-    return [expr {[ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
-}
-
 set cell_area 0.0
 set macro_area 0.0
 foreach inst [$block getInsts] {
@@ -113,56 +110,6 @@ foreach group {0 1} {
     lappend bands [list $group_lx($group) $sram_uy $group_ux($group) $core_uy]
 }
 
-proc cut_rows_under {bands} {
-    set block [ord::get_db_block]
-    set dbu [$block getDbUnitsPerMicron]
-    set core_ly [[$block getCoreArea] yMin]
-    foreach row [$block getRows] {
-        set box [$row getBBox]
-        if {[$box yMin] == $core_ly} {
-            continue
-        }
-        set pieces [list [list [$box xMin] [$box xMax]]]
-        foreach band $bands {
-            lassign [lmap value $band {expr {round($value * $dbu)}}] band_lx band_ly band_ux band_uy
-            if {[$box yMin] >= $band_uy || [$box yMax] <= $band_ly} {
-                continue
-            }
-            set kept {}
-            foreach piece $pieces {
-                lassign $piece lx ux
-                if {$lx < $band_lx} {
-                    lappend kept [list $lx [expr {min($ux, $band_lx)}]]
-                }
-                if {$ux > $band_ux} {
-                    lappend kept [list [expr {max($lx, $band_ux)}] $ux]
-                }
-            }
-            set pieces $kept
-        }
-        if {[llength $pieces] == 1 && $pieces eq [list [list [$box xMin] [$box xMax]]]} {
-            continue
-        }
-        set name [$row getName]
-        set site [$row getSite]
-        set site_width [$site getWidth]
-        set orientation [$row getOrient]
-        set y [$box yMin]
-        set origin [$box xMin]
-        odb::dbRow_destroy $row
-        set index 0
-        foreach piece $pieces {
-            lassign $piece lx ux
-            set lx [expr {$origin + int(ceil(double($lx - $origin) / $site_width)) * $site_width}]
-            set sites [expr {($ux - $lx) / $site_width}]
-            if {$sites > 0} {
-                odb::dbRow_create $block ${name}_$index $site $lx $y $orientation HORIZONTAL $sites $site_width
-                incr index
-            }
-        }
-    }
-}
-
 cut_rows_under $bands
 foreach band $bands {
     create_blockage -region $band
@@ -175,77 +122,13 @@ foreach band $bands {
 # into a channel adds its nets to the tracks over the SRAMs. The fences hold
 # during global placement only, so that later buffers stand where their nets
 # need them.
-proc fence {name lx ly ux uy} {
-    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
-    set region [odb::dbRegion_create [ord::get_db_block] $name]
-    $region setRegionType INCLUSIVE
-    odb::dbBox_create $region [expr {round($lx * $dbu)}] [expr {round($ly * $dbu)}] \
-        [expr {round($ux * $dbu)}] [expr {round($uy * $dbu)}]
-    return [odb::dbGroup_create $region $name]
-}
-
 set fence_of(logic) [fence logic $group_ux(0) $core_ly $group_lx(1) $core_uy]
 foreach channel [array names channel_lx] {
     set fence_of($channel) [fence channel_[string map {. _} $channel] \
         $channel_lx($channel) $sram_ly [expr {$channel_lx($channel) + $channel_width}] $sram_uy]
 }
 
-set channel_of_net [dict create]
-foreach inst $srams {
-    foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net ne "NULL" && [[$iterm getMTerm] getSigType] eq "SIGNAL"} {
-            dict lappend channel_of_net [$net getName] $channel_of([$inst getName])
-        }
-    }
-}
-
-# A cell that also meets a cell of another channel, such as a read select
-# that synthesis merged across the groups, is no channel's own.
-set channel_of_inst [dict create]
-foreach inst [$block getInsts] {
-    if {[[$inst getMaster] isBlock]} {
-        continue
-    }
-    set channels {}
-    foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net ne "NULL" && [dict exists $channel_of_net [$net getName]]} {
-            lappend channels {*}[dict get $channel_of_net [$net getName]]
-        }
-    }
-    set channels [lsort -unique $channels]
-    if {[llength $channels] == 1} {
-        dict set channel_of_inst [$inst getName] [lindex $channels 0]
-    }
-}
-
-foreach inst [$block getInsts] {
-    if {[[$inst getMaster] isBlock]} {
-        continue
-    }
-    set name [$inst getName]
-    set fence logic
-    if {[dict exists $channel_of_inst $name]} {
-        set fence [dict get $channel_of_inst $name]
-        foreach iterm [$inst getITerms] {
-            set net [$iterm getNet]
-            if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
-                continue
-            }
-            foreach other [$net getITerms] {
-                set other_name [[$other getInst] getName]
-                if {[dict exists $channel_of_inst $other_name] && [dict get $channel_of_inst $other_name] ne $fence} {
-                    set fence logic
-                }
-            }
-        }
-    }
-    $fence_of($fence) addInst $inst
-}
-foreach name [lsort [array names fence_of]] {
-    puts "fence: $name [llength [$fence_of($name) getInsts]] cells"
-}
+fence_cells $srams channel_of fence_of
 
 # pins
 set logic_lx $group_ux(0)

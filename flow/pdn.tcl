@@ -5,6 +5,24 @@ source flow/load.tcl
 
 read_db $results_dir/2_1_floorplan.odb
 
+# A top strap pitch left empty in the settings is re-pitched for the outline:
+# the core's extent across the straps over the whole number of straps nearest
+# to top_strap_pitch, on the layer's 0.08 um track pitch.
+proc whole_pitch {extent} {
+    global top_strap_pitch
+    set count [expr {max(1, round($extent / $top_strap_pitch))}]
+    return [expr {round($extent / $count / 0.08) * 0.08}]
+}
+set core [[ord::get_db_block] getCoreArea]
+if {$m8_pitch eq ""} {
+    set m8_pitch [whole_pitch [ord::dbu_to_microns [$core dy]]]
+    puts "pdn: M8 straps every $m8_pitch um across the core's height"
+}
+if {$m9_pitch eq ""} {
+    set m9_pitch [whole_pitch [ord::dbu_to_microns [$core dx]]]
+    puts "pdn: M9 straps every $m9_pitch um across the core's width"
+}
+
 # supplies
 add_global_connection -net $power_net -pin_pattern {^VDD$} -power
 add_global_connection -net $ground_net -pin_pattern {^VSS$} -ground

@@ -24,6 +24,9 @@ buffer_ports -buffer_cell BUFx2_ASAP7_75t_L
 foreach net $stitched_nets {
     $net setDoNotTouch 0
 }
+foreach script $port_buffer_scripts {
+    source $script
+}
 
 # repair
 estimate_parasitics -placement
@@ -81,6 +84,6 @@ puts $summary [format "core area          %8.1f um2" $core_area]
 puts $summary [format "utilization        %8.1f %%" [expr {100.0 * ($cell_area + $tap_area + $macro_area) / $core_area}]]
 close $summary
 
-source flow/crossings.tcl
+source $crossings_script
 
 puts [exec cat $reports_dir/3_place_summary.txt]

@@ -89,6 +89,11 @@ set sram_halo 1.08
 # on track and leaves routing bands of 12.96 um below and 11.04 um above.
 set band_bottom 12.96
 
+# placement: scripts that move the port buffers once they are added, and the
+# report of the nets that cross the SRAMs
+set port_buffer_scripts {}
+set crossings_script flow/crossings.tcl
+
 # pins
 set pin_layers_horizontal {M4 M6}
 set pin_layers_vertical {M5 M7}
