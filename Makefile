@@ -148,6 +148,25 @@ $(REPORTS)/3_place.png: $(RESULTS)/3_place.def flow/pictures.tcl
 
 pictures: $(REPORTS)/3_place.png
 
+# worst setup at SS by path class, on placement wires, global routes and extracted wires
+$(REPORTS)/3_place_classes.txt: $(RESULTS)/3_place.odb flow/stage_classes.tcl
+	CLASS_ODB=$< CLASS_SDC=$(SDC_FILE) CLASS_STAGE=place CLASS_OUT=$@ \
+		$(PNR) flow/stage_classes.tcl > $(LOGS)/3_place_classes.log 2>&1 || { tail -20 $(LOGS)/3_place_classes.log; exit 1; }
+
+$(REPORTS)/5_1_global_route_classes.txt: $(RESULTS)/5_route.odb flow/stage_classes.tcl
+	CLASS_ODB=$(RESULTS)/5_1_global_route.odb CLASS_SDC=$(SDC_FILE) CLASS_STAGE=route CLASS_OUT=$@ \
+		$(PNR) flow/stage_classes.tcl > $(LOGS)/5_1_global_route_classes.log 2>&1 \
+		|| { tail -20 $(LOGS)/5_1_global_route_classes.log; exit 1; }
+
+$(REPORTS)/6_final_classes.txt: $(RESULTS)/6_final.odb $(RESULTS)/6_final.spef flow/stage_classes.tcl
+	CLASS_ODB=$< CLASS_SPEF=$(RESULTS)/6_final.spef CLASS_SDC=$(SDC_FILE) CLASS_STAGE=final CLASS_OUT=$@ \
+		$(PNR) flow/stage_classes.tcl > $(LOGS)/6_final_classes.log 2>&1 || { tail -20 $(LOGS)/6_final_classes.log; exit 1; }
+
+stage-classes: $(REPORTS)/3_place_classes.txt $(REPORTS)/5_1_global_route_classes.txt $(REPORTS)/6_final_classes.txt
+	@cat $^
+
+.PHONY: stage-classes
+
 place: $(RESULTS)/3_place.odb pictures check-floorplan
 	@cat $(REPORTS)/3_place_summary.txt $(REPORTS)/3_place_crossings.txt
 

@@ -135,8 +135,15 @@ if {$gap_width > 0.001 && $gap_width < $min_tapped_row} {
 puts [format "row: pairs %.2f um, row %.2f um, gap between the groups %.3f um, band above %.3f um" \
     $pair_width $row_width $gap_width [expr {$core_uy - $band_ly}]]
 
+# Over the SRAMs the router has only M5 to M7 for the detector's nets, but
+# in the gap it found M3 free and took a net 52 um along it (117 ps at the
+# pin), so M1 to M4 are closed there as well.
 foreach box $keep_outs {
     create_blockage -region $box
+    lassign [lmap value $box {expr {round($value * $dbu)}}] lx ly ux uy
+    foreach layer {M1 M2 M3 M4} {
+        odb::dbObstruction_create $block [[ord::get_db_tech] findLayer $layer] $lx $ly $ux $uy
+    }
 }
 
 # fences

@@ -3,9 +3,9 @@
 # Sourced by the floorplan after the outline. Each edge takes the ports that
 # its order list names, in that order; a bus takes its bits in ascending
 # order, contiguous, west to east on the north and south edges and south to
-# north on the west edge. Pins follow one another every pin_pitch and
-# alternate between the edge's two routing layers, so that each layer holds a
-# pin every two steps; the clocks and resets stand clock_pin_pitch apart on
+# north on the west edge. Pins follow one another every pin_pitch
+# (south_pin_pitch on the south edge) and alternate between the edge's two
+# routing layers, so that each layer holds a pin every two steps; the clocks and resets stand clock_pin_pitch apart on
 # M7. Every pin is put on a track of its layer.
 
 set pin_block [ord::get_db_block]
@@ -54,8 +54,8 @@ proc on_track {layer along coordinate} {
 
 # The pins of an edge as a list of {port layer offset}: offsets count along
 # the edge from its first pin, before the segment is put in place.
-proc edge_sequence {order layers clock_ports} {
-    global pin_pitch clock_pin_pitch
+proc edge_sequence {order layers clock_ports pin_pitch} {
+    global clock_pin_pitch
     set sequence {}
     set offset 0.0
     set index 0
@@ -116,7 +116,7 @@ set clock_ports [concat {*}[lmap entry $north_centre_on {entry_ports $entry}]]
 set middle [expr {($core_lx + $core_ux) / 2.0}]
 
 # north: the ingress bus, centred on the clock pins in the middle of the die
-set north [edge_sequence $north_order {M5 M7} $clock_ports]
+set north [edge_sequence $north_order {M5 M7} $clock_ports $pin_pitch]
 set clock_offsets {}
 foreach pin $north {
     if {[lsearch -exact $clock_ports [lindex $pin 0]] >= 0} {
@@ -127,12 +127,12 @@ set clock_centre [expr {([tcl::mathfunc::min {*}$clock_offsets] + [tcl::mathfunc
 place_edge north $north [expr {$middle - $clock_centre}]
 
 # south: the detector port and tile handshakes, from the middle of a channel
-set south [edge_sequence $south_order {M5 M7} {}]
+set south [edge_sequence $south_order {M5 M7} {} $south_pin_pitch]
 set south_start [expr {$channel_lx([join $south_channel .]) + $channel_width / 2.0}]
 place_edge south $south $south_start
 
 # west: scan and AXI4-Lite, from just above the SRAM row upwards
-set west [edge_sequence $west_order {M4 M6} {}]
+set west [edge_sequence $west_order {M4 M6} {} $pin_pitch]
 place_edge west $west $west_pin_ly
 
 # every port has its pin

@@ -14,7 +14,9 @@
 # channels take a cell. Routed on M5 (19 ohm/um) or M7 (13 ohm/um) they need
 # no buffer. Each such net is therefore kept from buffering (its driver may
 # still be sized), and the routed repair and the sign-off judge its slew on
-# extracted wires.
+# extracted wires. A buffer that drives such a net to an output pin is
+# given the strength for the wire at once, and kept from resizing: a BUFx2
+# left 92 ps at the pin.
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -30,13 +32,22 @@ foreach inst [$block getInsts] {
     }
 }
 
-# A pin under a channel has the channel's first row over it.
-set core_ly [[$block getCoreArea] yMin]
+# A pin under an SRAM or under the gap between the groups has no row over it.
+# A channel, its halo included, is wider than the gap.
 proc under_channel {x} {
-    global core_ly
-    foreach row [[ord::get_db_block] getRows] {
-        set box [$row getBBox]
-        if {[$box yMin] == $core_ly && $x >= [$box xMin] && $x <= [$box xMax]} {
+    global sram_master channel_width
+    set spans {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[[$inst getMaster] getName] eq $sram_master} {
+            lappend spans [list [[$inst getBBox] xMin] [[$inst getBBox] xMax]]
+        }
+    }
+    set spans [lsort -integer -index 0 $spans]
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    foreach west [lrange $spans 0 end-1] east [lrange $spans 1 end] {
+        set gap_lx [lindex $west 1]
+        set gap_ux [lindex $east 0]
+        if {$x > $gap_lx && $x < $gap_ux && $gap_ux - $gap_lx >= round($channel_width * $dbu)} {
             return 1
         }
     }
@@ -44,6 +55,7 @@ proc under_channel {x} {
 }
 
 # first row of the band above the SRAMs' halo
+set core_ly [[$block getCoreArea] yMin]
 set row_pitch [expr {round($row_height * $dbu)}]
 set band_ly [expr {$row_uy + round($sram_halo * $dbu)}]
 set band_ly [expr {$core_ly + int(ceil(double($band_ly - $core_ly) / $row_pitch)) * $row_pitch}]
@@ -60,6 +72,10 @@ foreach bterm [$block getBTerms] {
         set inst [$iterm getInst]
         if {![string match BUF* [[$inst getMaster] getName]]} {
             continue
+        }
+        if {[$iterm isOutputSignal]} {
+            $inst swapMaster [[ord::get_db] findMaster $crossing_output_buffer]
+            $inst setDoNotTouch 1
         }
         $inst setLocation [expr {$pin_x - [[$inst getMaster] getWidth] / 2}] $band_ly
         $net setDoNotTouch 1

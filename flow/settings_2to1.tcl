@@ -8,6 +8,7 @@
 # placement
 # The detector's port buffers go over their pins, above the SRAM row.
 set port_buffer_scripts {flow/port_buffers_2to1.tcl}
+set crossing_output_buffer BUFx12f_ASAP7_75t_L
 set crossings_script flow/crossings_2to1.tcl
 
 # outline
@@ -44,6 +45,10 @@ set sram_row_bottom 0.0
 # inputs, first in its order, have tapped rows over their pins for their
 # buffers. The west edge starts pin_west_above over the SRAM row.
 set pin_pitch 0.096
+# The detector's nets cross the SRAM row to their pins, and at 0.096 um the
+# router took one of them 52 um down the gap between the groups on M3 (117 ps
+# at the pin). At twice the pitch each pin has eight M5 or six M7 tracks.
+set south_pin_pitch 0.192
 set clock_pin_pitch 1.152
 set north_order {s_axis_tdata clk_core clk_cfg rst_core_n rst_cfg_n s_axis_tuser s_axis_tlast s_axis_tvalid s_axis_tready}
 set north_centre_on {clk_core clk_cfg rst_core_n rst_cfg_n}

@@ -7,11 +7,15 @@ patience = 3
 # clk_cfg is clk_core divided by two outside the block, edge-aligned
 related_clocks = [["clk_core", "clk_cfg"]]
 
+# The layout's folder; a trial layout kept elsewhere is named with -D layout=FOLDER.
+[vars]
+layout = "build/fhrx_2to1"
+
 # A0's synthesized netlist: the same RTL and clocks
 [files]
 synth = "build/synth/fhrx.v"
-def = "build/fhrx_2to1/6_final.def"
-gds = "build/fhrx_2to1/6_final.gds"
+def = "$layout/6_final.def"
+gds = "$layout/6_final.gds"
 
 # modes
 [[mode]]
