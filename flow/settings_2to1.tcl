@@ -69,6 +69,12 @@ set m9_pitch ""
 set top_strap_pitch 13.5
 
 # repair
+# Setup is repaired 45 ps beyond zero. At zero, the s_axis_tvalid enable path
+# came out between +36.8 and +46.6 ps routed, against A0's +44.7 ps, because
+# the 10 ps hold uncertainty pads it with more hold buffers; at 45 ps it was
+# +64.1 ps for 0.2% more utilization.
+set setup_margin 45
+
 # The derivative's limits are the revised ones: 10 ps hold uncertainty and
 # 90 ps data transition. Data slew is repaired to 88 ps with no capacitance
 # margin, as on the 1228.8 MHz grade, whose routed repair held its target on
