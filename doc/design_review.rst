@@ -7,7 +7,10 @@ added cases 12 to 16, and a reading of the section-start change against the
 specification and the ingress RTL added cases 17 to 20. A reading of the
 1228.8 MHz grade's plan and limits against the requirements and the release
 1.0 records added cases 21 to 25, and a reading of the grade's RTL patch
-against the interface specification added case 26. Each row gives the
+against the interface specification added case 26. A reading of the 2:1
+outline's plan and locked limits against the requirements, the released
+floorplan settings and the release records added cases 27 to 30, and the
+outline's first placement (run first-2to1) added case 31. Each row gives the
 failing case, its severity, what was changed, and the test or run that covers
 it. Test names are runs of the testbench (``tb/``), model names are the Murphi
 models (``model/``). Every testbench run named here fails on at least one
@@ -250,3 +253,63 @@ the sign-off plants.
      - ``make lockstep`` (A0 and the grade side by side, every output each
        cycle, 4,000,000 cycles; its self-test drops the tready term and
        fails at ``s_axis_tready``); the locked testbench on the grade
+   * - 27
+     - A0's two end groups do not fit a 2:1 outline. A mirrored pair with its
+       channel is 2 x 16.72 + 17.28 = 50.72 um, so a group of three pairs is
+       152.16 um, and two groups take 304.32 um of a core about 309 um wide.
+       That leaves about 5 um between them for the logic, and the height
+       holds one SRAM and a band, not two SRAMs.
+     - serious
+     - One row of twelve upright SRAMs along the south (detector) edge, six
+       mirrored pairs each facing its channel as in A0, with the logic in the
+       band above. The row and the 2:1 shape set the core width, and 52%
+       utilization the height.
+     - ``make GRADE=2to1 check-floorplan``; run first-2to1 (SRAM row, band,
+       utilization)
+   * - 28
+     - The locked limits could not tell the 2:1 outline from A0's strip.
+       A0's 440.64 x 112.32 um die (49,493 um2) lay inside the first die-area
+       goal of 49,000 to 50,400 um2, and so would a die of any aspect, while
+       that range failed correct 2:1 outlines at 52.3% to 52.5% utilization.
+     - serious
+     - A goal on die width over height of 1.94 to 2.06 and a die-area goal of
+       48,700 to 50,300 um2. Utilization stays with the project's own check
+       (51.5% to 52.5%).
+     - the derivative's sign-off goals (run signoff-2to1-1); its own
+       utilization check
+   * - 29
+     - The reason given for the slot put the neighbours beside the block. With
+       two unpackers in one column, one block's detector pins face the
+       other's ingress pins, and port budgets set for a parser on the north
+       edge and a detector on the south edge could not hold.
+     - serious
+     - The slot lies between the parser row and the detector row as A0's
+       does, so the locked port delays stand.
+     - the derivative's sign-off port budgets (run signoff-2to1-1)
+   * - 30
+     - The M6 budget over the SRAMs used the old estimate of about 830 nets
+       against 1,300 tracks. A0's placement measured 1,144 and 1,045 nets
+       over the two groups against 1,191 M6 tracks, because synthesis merged
+       the half select into the group select.
+     - minor
+     - Each channel is fed from the band above it on M5 and M7, so no word's
+       bus crosses an SRAM on M6. The detector's 424 nets that cross the row
+       on M5 and M7 are budgeted before the first global route.
+     - run first-2to1 (crossing report, overflow and congestion map)
+   * - 31
+     - The plan had no place for the detector's port buffers. Their pins lie
+       under the SRAM row, where no row takes a cell, so the legaliser put
+       the 424 buffers into the two middle channels, and the detector's nets
+       crowded the channels' tracks. Once the buffers were moved above the
+       row, the pre-route repair buffered each net halfway across the row,
+       into the channels again.
+     - serious
+     - A buffer whose pin lies under an SRAM or the gap goes to the band
+       straight over its pin, and its net is kept from buffering; the
+       outputs' buffers are BUFx12f and kept from resizing. The detector's
+       inputs lie under a channel, with their buffers at the pin. The pins
+       stand 0.192 um apart, and M1 to M4 are closed over the gap. The
+       routed repair and the sign-off judge these nets on extracted wires.
+     - run first-2to1 (crossing report, 424 nets over the row against 0
+       before the fix); runs route-2to1-2 to 7; the sign-off's transition
+       check (run signoff-2to1-1)

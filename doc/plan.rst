@@ -676,6 +676,340 @@ layout, route-1228-15, measures 7,860 um2 and 52.78%, and the check's upper
 bound of 52.5% would need about 130 um2 less. Utilization therefore stays
 open for the grade, at 52.78% against 52%.
 
+The 2:1 outline
+---------------
+
+The next accelerator places its unpackers side by side along the parser row,
+so each one gets a slot of width to height 2:1 instead of the 4:1 strip. The
+parser still abuts the north edge and the detector the south edge, so the
+port budgets stand as they are. The derivative is laid out from A0's
+synthesized netlist, and the RTL, function, ports, clocks, modes, port
+budgets and SRAMs are A0's. The layout is new, and the 16 scan chains are
+restitched on its own placement. As a new tapeout it takes the hold
+uncertainty and data transition that B0 adopted. ``make GRADE=2to1`` builds
+it in ``build/fhrx_2to1/``, and its sign-off configuration is
+``signoff/fhrx-2to1.toml``.
+
+Limits
+~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - A0
+     - 2:1 outline
+   * - ``clk_core``, ``clk_cfg``, setup uncertainty, OCV
+     - 904 ps, 1,808 ps, 30 ps, 5%
+     - the same
+   * - hold uncertainty, SS and FF, both modes
+     - 5 ps
+     - 10 ps
+   * - data / clock transition
+     - 120 / 60 ps
+     - 90 / 60 ps
+   * - port external delays
+     - ingress 360 in, 400 out; detector 405 in, 360 out; AXI4-Lite 900
+     - the same
+   * - die
+     - 440.64 x 112.32 um, 49,493 um2
+     - width over height 1.94 to 2.06, area 48,700 to 50,300 um2
+   * - utilization, hold buffers, SLVT, static drop
+     - 52%, 8%, 25%, 3% at 5 mW per SRAM
+     - the same
+   * - pin order
+     - the pin placer's, frozen
+     - every bus in ascending bit order
+   * - scan
+     - 16 chains on A0's placement
+     - 16 chains on the derivative's placement
+
+The die goals are in the sign-off configuration. Utilization is held to 52%
+by the project's own check, which accepts 51.5% to 52.5%.
+
+Outline
+~~~~~~~
+
+A0's two end groups do not fit the new slot. A mirrored pair with its channel
+is 2 x 16.72 + 17.28 = 50.72 um wide, so a group of three pairs is 152.16 um
+and the two groups take 304.32 um of a core about 310 um wide. That would
+leave about 6 um between them for the logic. The height, for its part, holds
+one upright SRAM and a band above it, but not two SRAMs.
+
+The twelve SRAMs therefore stand upright in one row along the south edge,
+flush with the core's south edge. The row is six mirrored pairs {half 0,
+half 1} of word w, each facing its own channel as in A0. Group 0 takes the
+west half with word 0 at the west end, and group 1 the east half with word 0
+at the east end. From west to east the row therefore reads words 0, 1 and
+2 of group 0 and then words 2, 1 and 0 of group 1. In group 0, half 0 stands
+west of its channel (turned MY, pins east) and half 1 east of it. Group 1 is
+the mirror image.
+
+The row sets the narrowest core, 304.32 um, and the 2:1 shape asks for a
+little more. The height follows from 52% utilization. The floorplan takes the
+core area from the netlist as A0's does, (growth x synthesized cell area with
+scan flops + 16,853.8 um2) / 0.52, and then the core height h that makes the
+die twice as wide as it is tall. With the core margin m = 2.16 um the core
+width is 2h + 2m, and h is the positive root of 2h^2 + 2mh = core area. The
+height is rounded to whole rows, and the width is the core area over that
+height, rounded up to the 0.432 um length step and never narrower than the
+row.
+
+The first layout (run first-2to1) took A0's growth of 1.26 and measured
+52.8% routed: hold repair to the 10 ps uncertainty took 494 um2, against
+A0's 5.3% of the cell area, and the synthesized 6,039.7 um2 grew by 1.327.
+With a growth of 1.33 the outline is:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - first-2to1 (growth 1.26)
+     - route-2to1-2 on (growth 1.33)
+     - Goal
+   * - core
+     - 309.312 x 152.280 um, 564 rows
+     - 311.904 x 153.630 um, 569 rows
+     -
+   * - die
+     - 313.632 x 156.600 um
+     - 316.224 x 157.950 um
+     -
+   * - die area
+     - 49,114.8 um2
+     - 49,947.6 um2
+     - 48,700 to 50,300 um2
+   * - die width over height
+     - 2.003
+     - 2.002
+     - 1.94 to 2.06
+   * - gap between the groups
+     - 4.992 um
+     - 7.584 um
+     -
+   * - band above the row, from the first whole row over the halo
+     - 67.2 um
+     - 68.31 um
+     -
+   * - routed utilization
+     - 52.8%
+     - 51.8% to 52.2%
+     - 51.5% to 52.5%
+
+What the core has beyond the row lies between the two groups. That is too
+narrow for a tapped row, so the gap holds no rows and no cells, and M1 to M4
+are closed over it as they are over the SRAMs. Without that, the router ran
+one detector net 52 um down the gap on M3 (route-2to1-3). The band above the
+row holds all the logic but the channels' own cells, about 8,000 um2 of cells
+and taps in about 21,300 um2, so about 38% locally.
+
+The row is on the detector edge because the detector ports can stand the
+wire across it. Each of them is one flop and a wire, with about 90 ps to
+spare. The ingress input could not, because ``s_axis_tvalid`` enables every
+skid-buffer and head flop and had only about +26 to +46 ps in A0's layouts.
+The ingress pins and their flops therefore stay directly over the logic.
+
+SRAM row and channels
+~~~~~~~~~~~~~~~~~~~~~
+
+During global placement every cell that drives or reads the SRAMs of one pair
+only is fenced into that pair's channel, and every other cell into the band.
+Each channel is then fed from the band straight above it on M5 and M7, and
+no word's bus crosses an SRAM on M6. In A0 they did, and its placement
+measured 1,144 and 1,045 nets over the two groups against 1,191 M6 tracks,
+because synthesis had merged the half select into the group select.
+
+A net with cells in two channels still crosses an SRAM on M6. Synthesis
+merged the read select in the same way here, and the placements have 22 to
+25 such nets.
+
+Routing over the row
+~~~~~~~~~~~~~~~~~~~~
+
+Over an SRAM, M1 to M4 are obstructed, while M5 and M7 run north to south
+and are free. The nets that cross the row belong to the detector port, whose
+424 pins (384 read data bits and 40 request, tag and handshake bits) lie on
+the south edge. Those whose pins lie under a channel have their buffers in
+the channel and cross nothing. We budgeted the rest against the M5 and M7
+tracks over the row, less those that the straps cover:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Placement
+     - Span
+     - Nets
+     - M5 free
+     - M7 free
+     - Used
+   * - first-2to1, pins every 0.096 um
+     - detector pins, 136.5 to 177.1 um
+     - 424
+     - 794
+     - 565
+     - 31%
+   * - route-2to1-7, pins every 0.192 um
+     - detector pins, 128.9 to 210.2 um
+     - 289
+     - 1,587
+     - 1,115
+     - 11%
+   * - route-2to1-7
+     - whole row
+     - 289
+     - 6,103
+     - 4,294
+     - 3%
+
+The average leaves room, but the router does not keep to straight lines. At
+0.096 um its gcell edges over the adjusted capacity (all with free tracks)
+crowded the first rows of the band above the pins, and single routes
+wandered into the channels and the gap, which drove up their transition
+(route-2to1-2 to 5). At 0.192 um the over-capacity edges fell from 169 to 42.
+
+Detector port buffers
+~~~~~~~~~~~~~~~~~~~~~
+
+Every port that switches gets a buffer of its own next to its pin. A pin
+under an SRAM or under the gap has no row over it, so its buffer is placed in
+the band straight above it, and its net is kept from buffering. The flow's
+pre-route wire estimate uses 32 ohm/um, the mean of the signal layers, and
+with it repair would put a buffer halfway along each of these wires of about
+90 um, where only the channels take cells. Routed on M5 (19 ohm/um) or M7
+(13 ohm/um) the wire needs no buffer, and the routed repair and the sign-off
+judge these nets on extracted wires. A wire that wanders over the row can
+still be twice as long, so the buffers that drive such a net to an output
+pin are BUFx12f and are kept from resizing. A BUFx4f left 94 ps at one pin
+(route-2to1-5).
+
+The detector's inputs (``det_tile_release``, ``det_req_valid``,
+``det_req_beam``, ``det_req_prb``) come first on the south edge, under
+channel 0.2, so their buffers stand in the channel at their pins. Across the
+row, the neighbour's own driver would have carried the 90 um: with it,
+``det_req_beam[0]`` reached 150.7 ps in run first-2to1.
+
+Pins
+~~~~
+
+Every bus is in ascending bit order, west to east on the north and south
+edges and south to north on the west edge, and the bits of one bus are
+contiguous. On the north and west edges a pin follows the one before it every
+0.096 um, and the pins alternate between the edge's two layers, M5 and M7 on
+the north edge and M4 and M6 on the west edge. Each layer thus carries a pin
+every 0.192 um, which is 4 tracks of M5 or M4 and 3 tracks of M7 or M6. On
+the south edge the pitch is 0.192 um, so each layer carries a pin every
+0.384 um, because the detector's nets must cross the SRAM row.
+
+The clocks and resets stand 1.152 um apart on M7 in the middle of the north
+edge, with ``s_axis_tdata`` west of them and ``s_axis_tuser``,
+``s_axis_tlast``, ``s_axis_tvalid`` and ``s_axis_tready`` east of them. The
+detector's segment starts in the middle of channel 0.2. The west edge starts
+2.16 um above the SRAM row's top at 86.16 um. Positions are measured from the
+die's south-west corner:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Pins
+     - Segment
+     - Order
+   * - north
+     - 290
+     - 130.752 to 163.776 um
+     - ``s_axis_tdata``, ``clk_core``, ``clk_cfg``, ``rst_core_n``,
+       ``rst_cfg_n``, ``s_axis_tuser``, ``s_axis_tlast``,
+       ``s_axis_tvalid``, ``s_axis_tready``
+   * - south
+     - 424
+     - 128.960 to 210.176 um
+     - ``det_tile_release``, ``det_req_valid``, ``det_req_beam``,
+       ``det_req_prb``, ``det_req_ready``, ``det_tile_ready``,
+       ``det_tile_tag``, ``det_rsp_valid``, ``det_rsp_data``
+   * - west
+     - 139
+     - 88.320 to 101.568 um
+     - ``scan_en``, ``scan_in``, ``scan_out``, then the AXI4-Lite
+       channels AW, W, B, AR and R
+
+For scale, in A0 the pin placer put the 384 detector pins in about 36 um and
+the 256 ingress data pins in about 44 um. The integration notes list every
+bus with its positions.
+
+Power grid
+~~~~~~~~~~
+
+The grid keeps A0's layers, and only M8 and M9 are re-pitched, each to the
+whole number of straps across the core that comes nearest to 13.5 um, on
+the layers' 0.08 um track pitch.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Width
+     - Pitch
+   * - M1, M2
+     - rails
+     - every row
+   * - M5, vertical, also over each SRAM to its M4 supply pins
+     - 0.12 um
+     - 5.4 um
+   * - M6, horizontal
+     - 0.16 um
+     - 5.4 um
+   * - M7, vertical
+     - 0.544 um
+     - 10.8 um
+   * - M8, horizontal
+     - 1.6 um
+     - 14.0 um, 11 across the core's 153.63 um
+   * - M9, vertical
+     - 1.6 um
+     - 13.6 um, 23 across the core's 311.90 um
+
+The static drop is budgeted again at 3% per rail, with 5 mW for each SRAM.
+
+Clocks and repair
+~~~~~~~~~~~~~~~~~
+
+The clock pins, the two clock trees and the insertion gap between
+``clk_core`` and ``clk_cfg`` are rebuilt for the outline and measured as in
+A0. Repair aims at the revised limits:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Setting
+     - A0
+     - 2:1 outline
+     - Reason
+   * - setup margin
+     - 0 ps
+     - 45 ps
+     - keeps the ``s_axis_tvalid`` enable path shorter than A0's, which the
+       extra hold delay for 10 ps would otherwise eat into
+   * - slew target
+     - 86 ps (28% inside 120 ps), 10% capacitance margin
+     - 88 ps (2% inside 90 ps), no capacitance margin
+     - as on the 1228.8 MHz grade, whose routed repair held its target on
+       extracted wires
+   * - hold margin beyond the uncertainty
+     - 11 ps beyond 5 ps
+     - 4 ps beyond 10 ps
+     - hold is repaired in the flow, not by an ECO, within the 8%
+       hold-buffer share
+
+First placement
+~~~~~~~~~~~~~~~
+
+Run first-2to1 placed the derivative and timed it at SS with ideal clocks.
+The worst setup is -30.0 ps, against -96.3 ps for A0 at the same stage in
+release-2's build, and on the same path class, from the mask table's
+``read_select`` into the prefix network and the cursor. That path is local to
+the logic and does not grow with the outline. Utilization is 50.6% at
+placement. The stage-by-stage comparison with A0 is in the run record.
+
 Verification
 ------------
 

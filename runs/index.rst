@@ -494,3 +494,25 @@ cell area without SRAMs.
      - 7,573 / 7,860
      - 52.17% / 52.78%
      - ``release_2.rst``
+   * - first-2to1
+     - before 801ff59 (scripts as first written, not committed in that form)
+     - 2:1 outline, first floorplan to routed; setup and the enable path compared with A0 by class at placement and global route
+     - -30.0 placed, +43.5 global route, +53.9 routed
+     -
+     - +8.7
+     - 0
+     - 0
+     - 7,872
+     - 52.8%
+     - ``first_2to1.rst``
+   * - route-2to1-2 to route-2to1-7
+     - 801ff59 (route-2to1-2), faf8da2 (route-2to1-6), 77c4779 (route-2to1-7)
+     - 2:1 outline closure: growth 1.33, detector pins and port buffers, gap closed to M1 to M4, setup margin 45 ps
+     - +61.2 (route-2to1-7)
+     - 0
+     - +8.8
+     - 0
+     - 0
+     - 7,983
+     - 52.17%
+     - ``route_2to1.rst``
