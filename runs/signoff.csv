@@ -27,6 +27,21 @@ fhrx-1228,setup_slack_ns,0.048847
 fhrx-1228,synth_cells,36534
 fhrx-1228,timed_endpoints,40090
 fhrx-1228,wire_length_um,732613
+fhrx-2to1,bench_records_per_kcycle,1142
+fhrx-2to1,bench_tile_wait_cycles,76
+fhrx-2to1,cell_area_um2,7983.28
+fhrx-2to1,core_area_um2,47917.8
+fhrx-2to1,die_area_um2,49947.6
+fhrx-2to1,die_aspect,2.00205
+fhrx-2to1,excepted_endpoints,0
+fhrx-2to1,exceptions,2
+fhrx-2to1,hold_slack_ns,0.008538
+fhrx-2to1,period_ns,0.904
+fhrx-2to1,power_mw,118.039
+fhrx-2to1,setup_slack_ns,0.068787
+fhrx-2to1,synth_cells,34115
+fhrx-2to1,timed_endpoints,40090
+fhrx-2to1,wire_length_um,669538
 fhrx-b0,bench_records_per_kcycle,1142
 fhrx-b0,bench_tile_wait_cycles,76
 fhrx-b0,cell_area_um2,7574.02
