@@ -88,7 +88,7 @@ flow's worst.
 
 What was not judged: the SRAM has a typical timing view and no layout, so
 paths through it, its power and its drop are estimates and it is a black box
-in DRC and LVS, as in A0. The sign-off's ``rtl`` check rests 274 of 29,018
+in DRC and LVS, as in A0. The sign-off's ``rtl`` check rests 275 of 29,018
 compare points on 20,000 random cycles rather than a proof. The shift mode's
 8,188 registers behind the kit's clock gate are untimed in the plain OpenSTA
 session of the views check, which the sign-off times.
