@@ -516,3 +516,25 @@ cell area without SRAMs.
      - 7,983
      - 52.17%
      - ``route_2to1.rst``
+   * - signoff-2to1-1
+     - 77c4779
+     - full sign-off of route-2to1-7 with the record, SIGNOFF PASS
+     - +68.8
+     - 0
+     - +8.5
+     - 0
+     - 0
+     - 7,983
+     - 52.17%
+     - ``signoff_2to1.rst``
+   * - release-3
+     - fae97f9
+     - make signoff under the release bars from a fresh clone, four configurations: A0, B0 and the grade SIGNOFF PASS; the 2:1 outline 29 checks passed, record failed (clone before d008572); release 1.2 not made
+     - +42.9 / +42.9 / +48.8 / +68.8
+     - 0
+     - +14.1 / +9.1 / +6.3 / +8.5
+     - 0
+     - 0
+     - 7,573 / 7,574 / 7,860 / 7,983
+     - 52.17% / 52.17% / 52.78% / 52.17%
+     - ``release_3.rst``
