@@ -82,5 +82,7 @@ The derivative's figures in this run equal those of signoff-2to1-1 (setup
 6.6954e+05 um as printed, power 118.04 mW, aspect 2.0021). After the run, the clone was
 brought forward to commit 7355efb, which holds the record, and the
 derivative's sign-off alone was run again under the release bars in the same
-build folder, with its own checks. That is not a release run: the result is
-in ``release_3_2to1.txt`` beside the other excerpts.
+build folder, with its own checks. That is not a release run. It gave
+SIGNOFF PASS under the release bars, 30 checks with the record (17 items)
+and the 16 planted faults included, and all five own checks passed
+(``excerpts/release_3_2to1.txt``).
