@@ -1282,3 +1282,40 @@ workload's power. The worst point of each rail lies at the top of the SRAM
 row, 136.0 um from the die's west end for ``VDD`` and 157.7 um for ``VSS``.
 The drop is 0.1 point above A0's (run release-1) on ``VDD`` and 0.5 point
 above it on ``VSS``, so the top's grid has that much less to spend.
+
+Where each rail's worst point sits was read from the drop folder of run
+signoff-2to1-1 with ``doc/drop_hotspots.py``, which sums the cell power that
+the sign-off handed its drop solver in squares about a point (SRAMs left
+out). In A0 (run release-3) the worst ``VDD`` point is an SRAM's own pin. In
+the derivative neither is: both lie in the standard cells at the top of the
+row near the die's centre, where the SRAMs' clock buffers, slew buffers and
+the detector's fixed output buffers gather.
+
+.. list-table::
+   :header-rows: 1
+
+   * - 20 um square about
+     - Cell power
+     - Of it, output buffers
+     - Density
+   * - the ``VDD`` worst point (135.9, 86.1 um)
+     - 0.741 mW
+     - 0.119 mW
+     - 1.85 W/mm2
+   * - the ``VSS`` worst point (157.7, 87.5 um)
+     - 0.829 mW
+     - 0.271 mW
+     - 2.07 W/mm2
+   * - the band at (80, 120 um)
+     - 0.066 mW
+     - none
+     - 0.16 W/mm2
+   * - the band at (240, 120 um)
+     - 0.290 mW
+     - none
+     - 0.73 W/mm2
+
+So the derivative's drop follows that cluster of cells, not the SRAMs. Why ``VSS``
+reads 1.1 mV more than ``VDD`` there was not settled: the square about the
+``VSS`` point holds more of the output buffers, and the two rails' straps
+stand 6.8 um apart, which was not varied.
