@@ -538,3 +538,14 @@ cell area without SRAMs.
      - 7,573 / 7,574 / 7,860 / 7,983
      - 52.17% / 52.17% / 52.78% / 52.17%
      - ``release_3.rst``
+   * - release-4
+     - 3c4fd32 (v1.2)
+     - make signoff under the release bars from a fresh clone, four configurations: A0, B0, the grade and the 2:1 outline SIGNOFF PASS each, every layout byte for byte as before; grade utilization open; release 1.2
+     - +42.9 / +42.9 / +48.8 / +68.8
+     - 0
+     - +14.1 / +9.1 / +6.3 / +8.5
+     - 0
+     - 0
+     - 7,573 / 7,574 / 7,860 / 7,983
+     - 52.17% / 52.17% / 52.78% / 52.17%
+     - ``release_4.rst``
