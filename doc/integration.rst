@@ -1319,3 +1319,46 @@ So the derivative's drop follows that cluster of cells, not the SRAMs. Why ``VSS
 reads 1.1 mV more than ``VDD`` there was not settled: the square about the
 ``VSS`` point holds more of the output buffers, and the two rails' straps
 stand 6.8 um apart, which was not varied.
+
+The C0 stepping
+---------------
+
+The C0 stepping is B0 with symmetric saturation. Its outline, pins, SRAMs,
+clock trees, scan order and the place of every B0 cell are B0's, and the
+change is a base-layer ECO on B0's routed layout, built in ``build/fhrx_c0/``.
+For the detector the only difference is the value range at ``det_rsp_data``:
+every I and Q value lies between -32767 (0x8001) and 32767 (0x7FFF), so its
+negation and the conjugate of every sample fit in 16 bits. 0x8000 never
+appears.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Product m * 2^e of a mantissa
+     - Value at ``det_rsp_data``, B0
+     - Value at ``det_rsp_data``, C0
+     - Counted in ``SAT_COUNT``, C0
+   * - above 32767
+     - 0x7FFF
+     - 0x7FFF
+     - yes
+   * - exactly -32768 (m = -2^(15-e), e from 7 to 15)
+     - 0x8000
+     - 0x8001
+     - yes (B0: no)
+   * - below -32768
+     - 0x8000
+     - 0x8001
+     - yes
+   * - -32767 to 32767
+     - the product
+     - the product
+     - no
+
+A record counts once in ``SAT_COUNT`` when any of its 24 values was clamped
+by this rule, at most 5 cycles after its last beat is accepted. For example, a
+record with e = 7 and an I mantissa of -256 gives 0x8001 where B0 gives
+0x8000, and counts once where B0 does not count it. A detector that saturated
+the conjugate of 0x8000 itself can drop that step for C0; one that reads
+``SAT_COUNT`` as a measure of overload sees the nine exact -32768 cases of
+every mantissa counted.

@@ -463,3 +463,46 @@ Sixteen chains, stitched after placement. In the RTL ``scan_out`` is tied low
 and ``scan_in`` is unread. ``scan_en`` also enables every clock gate, so that
 shift reaches every register. Both clocks are driven from the same tester clock
 at 100 MHz in shift.
+
+C0 stepping: symmetric saturation
+---------------------------------
+
+The C0 stepping changes one rule of the expansion and nothing else. Each
+mantissa m becomes ``sat(m * 2^e)``, where sat clamps to -32767 and 32767, so
+that every expanded value has its negation in 16 bits. A record is saturated
+when at least one of its 24 products m * 2^e was below -32767 or above 32767.
+``SAT_COUNT`` counts saturated records by this rule, once per record, at most
+5 cycles after the record's last beat is accepted, as in A0 and B0. Ports,
+registers, tiles, framing and timing are those of B0.
+
+The two steppings differ in exactly two cases:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Product m * 2^e
+     - A0 and B0 value, saturated
+     - C0 value, saturated
+   * - above 32767
+     - 0x7FFF, yes
+     - 0x7FFF, yes
+   * - exactly -32768
+     - 0x8000, no
+     - 0x8001, yes
+   * - below -32768
+     - 0x8000, yes
+     - 0x8001, yes
+   * - -32767 to 32767
+     - the product, no
+     - the product, no
+
+A product of exactly -32768 comes from m = -2^(15-e) with e from 7 to 15
+(m = -256 at e = 7 down to m = -1 at e = 15). A C0 stepping never returns
+0x8000 at ``det_rsp_data``.
+
+Example: a record with e = 7 and I = -256 (0x100) in RE 0 and every other
+mantissa 0 expands to 0x8001 (-32767) in RE 0's I and zeros elsewhere. The
+record is saturated, so ``SAT_COUNT`` rises by one. In A0 and B0 the same
+record gives 0x8000 and is not saturated. With e = 8 and I = -256 the product
+is -65536, which gives 0x8001 in C0 and 0x8000 in B0, saturated in both; with
+e = 8 and I = 255 it is 65280, which gives 0x7FFF in both.
