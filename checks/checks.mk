@@ -75,6 +75,64 @@ clock-trees-selftest:
 		|| { cat $(CHECKS_DIR)/selftest/clock_trees.log; echo "clock_slew did not fail on its figure"; exit 1; }
 	@echo "clock_slew fails the bad input: $$(grep "^FAIL clock_slew:" $(CHECKS_DIR)/selftest/clock_trees.log)"
 
+# ECO bounds
+# C0 is held to B0's bounds, counted against B0's routed layout, and moves no
+# B0 cell.
+ifeq ($(GRADE),c0)
+ECO_START ?= $(BUILD)/fhrx_b0/7_eco.def
+ECO_DEF ?= $(BUILD)/fhrx_c0/8_eco.def
+ECO_BOUNDS_FLAGS ?= --no-moves
+OWN_CHECKS += eco-bounds
+endif
+ECO_START ?=
+ECO_DEF ?=
+ECO_BOUNDS_FLAGS ?=
+
+eco-bounds:
+	@[ -n "$(ECO_START)" ] && [ -n "$(ECO_DEF)" ] \
+		|| { echo "FAIL eco_bounds: cannot run: ECO_START and ECO_DEF must name the start and ECO layouts"; exit 1; }
+	@for file in $(ECO_START) $(ECO_DEF); do \
+		[ -f $$file ] || { echo "FAIL eco_bounds: cannot run: no $$file"; exit 1; }; done
+	$(CHECK_PYTHON) checks/eco_bounds.py --start $(ECO_START) --def $(ECO_DEF) $(ECO_BOUNDS_FLAGS)
+
+# The bad layouts are copies of B0's routed DEF with one change each, made
+# and deleted one at a time, because each is as large as the layout.
+ECO_BOUNDS_BASE ?= $(BUILD)/fhrx_b0/7_eco.def
+ECO_BOUNDS_BAD = $(CHECKS_DIR)/eco_bounds_bad
+ECO_BOUNDS = $(CHECK_PYTHON) checks/eco_bounds.py --start $(ECO_BOUNDS_BASE)
+
+# $(call eco_bounds_case,CASE,FIGURE,FLAGS): the check must fail on the case
+# with one FAIL line, the one of that figure.
+define eco_bounds_case
+	@$(CHECK_PYTHON) checks/eco_bounds_cases.py $(ECO_BOUNDS_BASE) $(1) $(ECO_BOUNDS_BAD)/$(1).def
+	$(call expect_fail,$(ECO_BOUNDS) --def $(ECO_BOUNDS_BAD)/$(1).def $(3),eco_bounds,eco_bounds_$(1).log)
+	@rm -f $(ECO_BOUNDS_BAD)/$(1).def
+	@grep -q "^FAIL eco_bounds: [0-9.]* $(2)" $(CHECKS_DIR)/selftest/eco_bounds_$(1).log \
+		&& [ $$(grep -c "^FAIL" $(CHECKS_DIR)/selftest/eco_bounds_$(1).log) -eq 1 ] \
+		|| { cat $(CHECKS_DIR)/selftest/eco_bounds_$(1).log; echo "eco_bounds did not fail $(1) on its figure alone"; exit 1; }
+endef
+
+# $(call eco_bounds_cannot_run,COMMAND,LOG)
+define eco_bounds_cannot_run
+	@if $(1) > $(CHECKS_DIR)/selftest/$(2) 2>&1; then \
+		cat $(CHECKS_DIR)/selftest/$(2); echo "eco_bounds passed without its layouts"; exit 1; fi
+	@grep -q "^FAIL eco_bounds: cannot run" $(CHECKS_DIR)/selftest/$(2) \
+		|| { cat $(CHECKS_DIR)/selftest/$(2); echo "eco_bounds did not say that it cannot run"; exit 1; }
+	@echo "eco_bounds fails without its layouts: $$(grep "^FAIL eco_bounds:" $(CHECKS_DIR)/selftest/$(2))"
+endef
+
+eco-bounds-selftest:
+	@[ -f $(ECO_BOUNDS_BASE) ] || { echo "FAIL eco_bounds: cannot run: no $(ECO_BOUNDS_BASE) to make the bad layouts from"; exit 1; }
+	@mkdir -p $(ECO_BOUNDS_BAD) $(CHECKS_DIR)/selftest
+	$(call eco_bounds_case,move_far,um farthest move,)
+	$(call eco_bounds_case,move_many,cells added.* or moved,)
+	$(call eco_bounds_case,move_one,start cells moved,--no-moves)
+	$(call eco_bounds_case,flop_removed,flops removed,)
+	$(call eco_bounds_case,flop_added,flops added,)
+	$(call eco_bounds_case,remove_one,start cells removed,--no-moves)
+	$(call eco_bounds_cannot_run,$(ECO_BOUNDS) --def $(ECO_BOUNDS_BAD)/missing.def,eco_bounds_missing.log)
+	$(call eco_bounds_cannot_run,$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) eco-bounds ECO_START= ECO_DEF=,eco_bounds_empty.log)
+
 # four-state reset simulation
 include tools/xcheck.mk
 
@@ -107,4 +165,5 @@ own-checks-selftest:
 	if [ -n "$$failed" ]; then echo "self-tests failed:$$failed"; exit 1; fi; \
 	echo "every own check fails its bad input: $(OWN_CHECKS)"
 
-.PHONY: $(OWN_CHECKS) $(addsuffix -selftest,$(OWN_CHECKS)) own-checks own-checks-selftest
+.PHONY: $(OWN_CHECKS) $(addsuffix -selftest,$(OWN_CHECKS)) own-checks own-checks-selftest \
+	eco-bounds eco-bounds-selftest

@@ -72,6 +72,14 @@ def read_lefs(paths):
     return sites, masters
 
 
+def placement(entry):
+    """Origin in database units and orientation of one component, or None if it is unplaced."""
+    for index, word in enumerate(entry[3:], 3):
+        if word in ("PLACED", "FIXED", "COVER") and entry[index - 1] == "+":
+            return int(entry[index + 2]), int(entry[index + 3]), entry[index + 5]
+    return None
+
+
 class Layout:
     """Components and core rectangle of one DEF."""
 
@@ -79,6 +87,7 @@ class Layout:
         self.masters = masters
         self.units = None
         self.components = []
+        self.places = {}
         rows = []
         section = None
         pending = ""
@@ -103,6 +112,7 @@ class Layout:
                     entry = entry.split()
                     if len(entry) >= 3 and entry[0] == "-":
                         self.components.append((entry[1], entry[2]))
+                        self.places[entry[1]] = placement(entry)
                     elif entry:
                         raise CheckError(f"{path}: unreadable component '{' '.join(entry)}'")
         if self.units is None:
