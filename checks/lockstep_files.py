@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""File list of the lockstep check: A0's RTL and the grade's RTL with their modules renamed apart, the SRAM model, the kit cells and the testbench."""
+"""File list of the lockstep check: A0's RTL and the grade's or stepping's RTL with their modules renamed apart, the SRAM model, the kit cells and the testbench."""
 
 import argparse
 import json
@@ -56,6 +56,8 @@ def main():
     parser.add_argument("--out", required=True, help="folder for the copies, the cell models and files.f")
     parser.add_argument("--replace-grade", action="append", default=[], metavar="RTL_FILE=COPY",
                         help="take COPY in place of the grade's RTL_FILE")
+    parser.add_argument("--define", action="append", default=[], metavar="MACRO",
+                        help="a macro of the testbench, such as LOCKSTEP_C0")
     arguments = parser.parse_args()
 
     replacements = dict(entry.split("=", 1) for entry in arguments.replace_grade)
@@ -69,8 +71,8 @@ def main():
     models = os.path.join(arguments.out, "kit_cells.v")
     kit_models(arguments.kit_models, cells, models)
     with open(os.path.join(arguments.out, "files.f"), "w") as files:
-        files.write("\n".join([os.path.abspath(models), os.path.abspath(SRAM_MODEL), *a0_files, *grade_files,
-                               os.path.abspath(TESTBENCH)]) + "\n")
+        files.write("\n".join([*(f"+define+{macro}" for macro in arguments.define), os.path.abspath(models),
+                               os.path.abspath(SRAM_MODEL), *a0_files, *grade_files, os.path.abspath(TESTBENCH)]) + "\n")
     print(f"lockstep files: {len(a0_files)} A0 and {len(grade_files)} grade RTL files, "
           f"{len(cells)} kit cells, in {arguments.out}")
 

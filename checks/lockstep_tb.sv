@@ -1,4 +1,4 @@
-// Lockstep check: A0's RTL and the 1228.8 MHz grade's RTL on the same random inputs, every output bit compared in each functional core cycle
+// Lockstep check: A0's RTL and the 1228.8 MHz grade's RTL, or with LOCKSTEP_C0 the C0 stepping's, on the same random inputs, every output bit compared in each functional core cycle
 `timescale 1ns/1ps
 module fhrx_lockstep_tb;
 
@@ -6,6 +6,12 @@ module fhrx_lockstep_tb;
     localparam int PHASE_CYCLES = 10000;
     localparam int REPORT_LIMIT = 20;
     localparam int CYCLES_AFTER_MISMATCH = 10000;
+`ifdef LOCKSTEP_C0
+    localparam string COPY = "C0";
+    localparam logic [9:0] SAT_WORD = 10'h004;
+`else
+    localparam string COPY = "grade";
+`endif
 
     typedef struct packed {
         logic [255:0] data;
@@ -128,6 +134,14 @@ module fhrx_lockstep_tb;
     longint scan_cycles = 0;
     longint idle_head_loads = 0;
     longint idle_skid_loads = 0;
+`ifdef LOCKSTEP_C0
+    longint products_at_limit = 0;
+    longint products_below = 0;
+    longint values_substituted = 0;
+    longint sat_reads_excepted = 0;
+    longint sat_reads_differing = 0;
+    bit     sat_data_shown = 1'b0;
+`endif
 
     // stream source
     beat_t  queue [$];
@@ -165,6 +179,62 @@ module fhrx_lockstep_tb;
         endcase
     endfunction
 
+`ifdef LOCKSTEP_C0
+    // Half of the records are random. The others take an exponent from 7 to
+    // 15 and many mantissas of exactly -2^(15-e), whose product is -32768.
+    // The rest of a loud record's mantissas are one above that, -256, 255 or
+    // random, and a quiet record keeps them inside 16 bits, so that it is
+    // saturated in C0 alone.
+    function automatic logic [223:0] c0_record();
+        logic [223:0] bits;
+        logic [3:0]   exponent;
+        logic [8:0]   limit;
+        logic [8:0]   mantissa;
+        int           span;
+        bit           quiet;
+
+        for (int lane = 0; lane < 7; lane++) begin
+            bits[32 * lane +: 32] = $urandom;
+        end
+        if ($urandom_range(0, 1)) begin
+            return bits;
+        end
+
+        quiet = $urandom_range(0, 1);
+        exponent = 4'($urandom_range(7, 15));
+        span = 32768 >> exponent;
+        limit = 9'(-span);
+        bits[3:0] = exponent;
+        for (int value = 0; value < 24; value++) begin
+            case ($urandom_range(0, 7))
+                0, 1, 2: mantissa = limit;
+                3: mantissa = limit + 9'd1;
+                4: mantissa = quiet ? 9'd0 : 9'h100;
+                5: mantissa = quiet ? 9'd0 : 9'h0ff;
+                default: mantissa = quiet ? 9'($urandom_range(0, 2 * span - 2) - (span - 1)) : 9'($urandom);
+            endcase
+            bits[4 + 9 * value +: 9] = mantissa;
+        end
+        return bits;
+    endfunction
+
+    // products of exactly -32768 and below it, as A0's expansion takes a record
+    function automatic void count_products(input logic [223:0] bits);
+        int product;
+        if ($isunknown(bits[219:0])) begin
+            return;
+        end
+        for (int value = 0; value < 24; value++) begin
+            product = $signed(bits[4 + 9 * value +: 9]) * (1 << bits[3:0]);
+            if (product == -32768) begin
+                products_at_limit++;
+            end else if (product < -32768) begin
+                products_below++;
+            end
+        end
+    endfunction
+`endif
+
     function automatic void push(input logic [255:0] data, input logic last, input logic [26:0] user);
         beat_t beat;
         beat.data = data;
@@ -187,6 +257,11 @@ module fhrx_lockstep_tb;
         logic [255:0] data;
         logic         last;
         logic [26:0]  user;
+`ifdef LOCKSTEP_C0
+        logic [223:0] record_bits;
+        logic [31:0]  lanes [$];
+        int           lane;
+`endif
 
         kind = $urandom_range(0, 99);
         for (int prb = 0; prb < 8; prb++) begin
@@ -197,6 +272,14 @@ module fhrx_lockstep_tb;
             active += $countones(masks[prb]);
         end
         total = 2 + (7 * active + 7) / 8;
+`ifdef LOCKSTEP_C0
+        for (int record = 0; record < active; record++) begin
+            record_bits = c0_record();
+            for (int part = 0; part < 7; part++) begin
+                lanes.push_back(record_bits[32 * part +: 32]);
+            end
+        end
+`endif
 
         // A positive cut ends the section on tlast at that beat, a negative
         // one leaves it open for the next start beat.
@@ -222,6 +305,14 @@ module fhrx_lockstep_tb;
                 data = masks[7:4];
             end else begin
                 data = random_word();
+`ifdef LOCKSTEP_C0
+                for (int part = 0; part < 8; part++) begin
+                    lane = 8 * (beat - 2) + part;
+                    if (lane < lanes.size()) begin
+                        data[32 * part +: 32] = lanes[lane];
+                    end
+                end
+`endif
             end
             user = {beat == 0, 26'($urandom)};
             if (cut > 0 && cut < total) begin
@@ -398,8 +489,8 @@ module fhrx_lockstep_tb;
         if (a0_value !== grade_value) begin
             output_mismatches++;
             if (output_mismatches <= REPORT_LIMIT) begin
-                $display("lockstep: mismatch in output %s at cycle %0d, seed %0d: A0 %0h, grade %0h",
-                         name, cycle, seed, a0_value, grade_value);
+                $display("lockstep: mismatch in output %s at cycle %0d, seed %0d: A0 %0h, %s %0h",
+                         name, cycle, seed, a0_value, COPY, grade_value);
             end
         end
     endfunction
@@ -421,6 +512,15 @@ module fhrx_lockstep_tb;
         accepted <= s_axis_tvalid === 1'b1 && a0_tready === 1'b1;
         scan_loaded <= scan_en === 1'b1;
 
+`ifdef LOCKSTEP_C0
+        if (a0.u_unpack.u_expand.in_take === 1'b1) begin
+            for (int slot = 0; slot < 2; slot++) begin
+                if (a0.u_unpack.u_expand.in_valid[slot] === 1'b1) begin
+                    count_products(a0.u_unpack.u_expand.in_record[slot]);
+                end
+            end
+        end
+`else
         if (grade.u_unpack.u_ingress.head_load === 1'b1 && grade.u_unpack.u_ingress.skid_valid !== 1'b1
                 && s_axis_tvalid !== 1'b1) begin
             idle_head_loads++;
@@ -428,6 +528,7 @@ module fhrx_lockstep_tb;
         if (grade.u_unpack.u_ingress.skid_capture === 1'b1 && s_axis_tvalid !== 1'b1) begin
             idle_skid_loads++;
         end
+`endif
 
         compare_ingress("head", a0.u_unpack.u_ingress.head_valid,
                         {a0.u_unpack.u_ingress.head_data, a0.u_unpack.u_ingress.head_last,
@@ -449,20 +550,71 @@ module fhrx_lockstep_tb;
         if (clk_cfg === 1'b0 && a0_rvalid === 1'b1 && s_axil_rready === 1'b1) register_reads++;
     end
 
+`ifdef LOCKSTEP_C0
+    // C0 returns 0x8001 for every value that A0 returns as 0x8000 and equals
+    // A0 elsewhere, value by value.
+    function automatic void compare_c0_data();
+        logic [15:0] a0_value;
+        logic [15:0] c0_value;
+        logic [15:0] expected;
+        for (int value = 0; value < 24; value++) begin
+            a0_value = a0_rsp_data[16 * value +: 16];
+            c0_value = grade_rsp_data[16 * value +: 16];
+            expected = a0_value === 16'h8000 ? 16'h8001 : a0_value;
+            if (c0_value !== expected) begin
+                output_mismatches++;
+                if (output_mismatches <= REPORT_LIMIT) begin
+                    $display("lockstep: mismatch in output det_rsp_data at cycle %0d, seed %0d: value %0d, A0 %0h, C0 %0h",
+                             cycle, seed, value, a0_value, c0_value);
+                end
+            end else if (a0_value === 16'h8000 && a0_rsp_valid === 1'b1) begin
+                values_substituted++;
+            end
+        end
+    endfunction
+
+    // s_axil_rdata keeps the data of the last read until the next read, a
+    // scan edge or the reset loads it, so a SAT_COUNT read is excepted for
+    // as long as its data stands. The flag follows A0's read data register.
+    always @(posedge clk_cfg) begin
+        if (a0_rvalid === 1'b1 && s_axil_rready === 1'b1 && sat_data_shown) begin
+            sat_reads_excepted++;
+            if (a0_rdata !== grade_rdata) begin
+                sat_reads_differing++;
+            end
+        end
+        if (a0.u_regs.rst === 1'b1) begin
+            sat_data_shown <= 1'b0;
+        end else if (a0.u_regs.read_start === 1'b1 || scan_en === 1'b1) begin
+            sat_data_shown <= a0.u_regs.read_word === SAT_WORD;
+        end
+    end
+`endif
+
     function automatic void compare_outputs();
         compare("s_axis_tready", a0_tready, grade_tready);
         compare("det_tile_ready", a0_tile_ready, grade_tile_ready);
         compare("det_tile_tag", a0_tile_tag, grade_tile_tag);
         compare("det_req_ready", a0_req_ready, grade_req_ready);
         compare("det_rsp_valid", a0_rsp_valid, grade_rsp_valid);
+`ifdef LOCKSTEP_C0
+        compare_c0_data();
+`else
         compare("det_rsp_data", a0_rsp_data, grade_rsp_data);
+`endif
         compare("s_axil_awready", a0_awready, grade_awready);
         compare("s_axil_wready", a0_wready, grade_wready);
         compare("s_axil_bvalid", a0_bvalid, grade_bvalid);
         compare("s_axil_bresp", a0_bresp, grade_bresp);
         compare("s_axil_arready", a0_arready, grade_arready);
         compare("s_axil_rvalid", a0_rvalid, grade_rvalid);
+`ifdef LOCKSTEP_C0
+        if (!sat_data_shown) begin
+            compare("s_axil_rdata", a0_rdata, grade_rdata);
+        end
+`else
         compare("s_axil_rdata", a0_rdata, grade_rdata);
+`endif
         compare("s_axil_rresp", a0_rresp, grade_rresp);
         compare("scan_out", a0_scan_out, grade_scan_out);
     endfunction
@@ -499,8 +651,14 @@ module fhrx_lockstep_tb;
             $fatal(1, "lockstep: failed, seed %0d: %0d output and %0d ingress mismatches in %0d cycles",
                    seed, output_mismatches, ingress_mismatches, cycle);
         end
+`ifdef LOCKSTEP_C0
+        $display("lockstep: passed, %0d cycles, seed %0d, %0d core resets, %0d cfg resets, %0d scan pulses (%0d cycles not compared), %0d products of exactly -32768 and %0d below it expanded, %0d values returned as 0x8001 where A0 gives 0x8000, %0d SAT_COUNT reads excepted (%0d of them differing)",
+                 cycle, seed, core_resets, cfg_resets, scan_pulses, scan_cycles, products_at_limit, products_below,
+                 values_substituted, sat_reads_excepted, sat_reads_differing);
+`else
         $display("lockstep: passed, %0d cycles, seed %0d, %0d core resets, %0d cfg resets, %0d scan pulses (%0d cycles not compared), %0d head loads and %0d skid loads with tvalid low",
                  cycle, seed, core_resets, cfg_resets, scan_pulses, scan_cycles, idle_head_loads, idle_skid_loads);
+`endif
         $finish;
     endfunction
 
