@@ -53,8 +53,24 @@ EQUIV_WORK := $(BUILD)/equiv_1228
 XCHECK_DESIGN := design-1228.json
 OWN_CHECKS_NAME := fhrx-1228
 XCHECK_DIR := $(BUILD)/xcheck_1228
+else ifeq ($(GRADE),c0)
+SIGNOFF_CONFIG := signoff/fhrx-c0.toml
+RESULTS := $(BUILD)/fhrx_c0
+SYNTH_DIR := $(BUILD)/synth_c0
+RTL_FILES := $(addprefix $(BUILD)/rtl_c0/,$(notdir $(sort $(wildcard rtl/*.sv))))
+SYNTH_CONSTRAINTS := constraints/fhrx_func.sdc
+CONSTRAINTS := eco/b0/fhrx_func.sdc constraints/fhrx_func.sdc
+SHIFT_CONSTRAINTS := eco/b0/fhrx_shift.sdc constraints/fhrx_shift.sdc
+EQUIV_WORK := $(BUILD)/equiv_c0
+EQUIV_NETLIST := $(BUILD)/fhrx_c0/8_eco.v
+XCHECK_DESIGN := design-c0.json
+OWN_CHECKS_NAME := fhrx-c0
+XCHECK_DIR := $(BUILD)/xcheck_c0
+CHECK_DEF := $(BUILD)/fhrx_c0/8_eco.def
+CHECK_SPEF := $(BUILD)/fhrx_c0/8_eco.spef
+SCAN_SIM_NETLIST := $(BUILD)/fhrx_c0/8_eco.v
 else
-$(error GRADE is empty for A0, 1228 or 2to1)
+$(error GRADE is empty for A0, 1228, 2to1 or c0)
 endif
 
 # A0's floorplan, pins and synthesis constraints unless the build names its own
@@ -72,7 +88,7 @@ SYNTH_SDC := $(firstword $(SYNTH_CONSTRAINTS))
 SYNTH_SDC_SOURCED := $(wordlist 2,9,$(SYNTH_CONSTRAINTS))
 
 SYNTH_NETLIST := $(SYNTH_DIR)/fhrx.v
-EQUIV_NETLIST := $(RESULTS)/3_place.v
+EQUIV_NETLIST ?= $(RESULTS)/3_place.v
 SETTINGS := flow/settings.tcl flow/load.tcl $(GRADE_FLOW_FILES)
 
 include tools/tools.mk
@@ -267,6 +283,8 @@ grade-%: rtl-1228
 
 .PHONY: rtl-1228
 
+include eco/c0/c0.mk
+
 # 2:1 outline derivative
 # Its flow, checks and targets are the top's with GRADE=2to1, on A0's
 # synthesized netlist.
@@ -344,6 +362,12 @@ $(eval $(call views,B0,$(VIEWS_B0),$(abspath $(ECO_RESULTS))/7_eco,\
 	eco/b0/fhrx_func.sdc constraints/fhrx_func.sdc,eco/b0/fhrx_shift.sdc constraints/fhrx_shift.sdc,\
 	fhrx_b0,$(ECO_RESULTS)/logs))
 
+# C0's views come from its ECO, whichever GRADE make runs with.
+VIEWS_C0 := $(C0_RESULTS)/views
+$(eval $(call views,C0,$(VIEWS_C0),$(abspath $(C0_RESULTS))/8_eco,\
+	eco/b0/fhrx_func.sdc constraints/fhrx_func.sdc,eco/b0/fhrx_shift.sdc constraints/fhrx_shift.sdc,\
+	fhrx_c0,$(C0_RESULTS)/logs))
+
 # The grade's views come from its own layout, whichever GRADE make runs with.
 GRADE_1228_RESULTS := $(BUILD)/fhrx_1228
 VIEWS_1228 := $(GRADE_1228_RESULTS)/views
@@ -360,9 +384,10 @@ $(eval $(call views,2to1,$(VIEWS_2TO1),$(abspath $(DERIVATIVE_RESULTS))/6_final,
 
 views-a0: $(call view_files,$(VIEWS_A0))
 views-b0: $(call view_files,$(VIEWS_B0))
+views-c0: $(call view_files,$(VIEWS_C0))
 views-1228: $(call view_files,$(VIEWS_1228))
 views-2to1: $(call view_files,$(VIEWS_2TO1))
-views: views-a0 views-b0 views-1228 views-2to1
+views: views-a0 views-b0 views-c0 views-1228 views-2to1
 
 # Each corner and mode of the views is timed by OpenSTA alone and compared
 # with the sign-off's worst slacks of the same layout.
@@ -377,6 +402,10 @@ views-check-b0: views-b0
 	$(VIEWS_CHECK) --stepping B0 --views $(VIEWS_B0) --layout $(ECO_RESULTS)/7_eco.def \
 		--report $(BUILD)/signoff/fhrx-b0/report.json --out $(ECO_RESULTS)/views_check
 
+views-check-c0: views-c0
+	$(VIEWS_CHECK) --stepping C0 --views $(VIEWS_C0) --layout $(C0_RESULTS)/8_eco.def \
+		--report $(BUILD)/signoff/fhrx-c0/report.json --out $(C0_RESULTS)/views_check
+
 views-check-1228: views-1228
 	$(VIEWS_CHECK) --stepping grade-1228 --views $(VIEWS_1228) --layout $(GRADE_1228_RESULTS)/6_final.def \
 		--report $(BUILD)/signoff/fhrx-1228/report.json --out $(GRADE_1228_RESULTS)/views_check
@@ -385,7 +414,7 @@ views-check-2to1: views-2to1
 	$(VIEWS_CHECK) --stepping 2to1 --views $(VIEWS_2TO1) --layout $(DERIVATIVE_RESULTS)/6_final.def \
 		--report $(BUILD)/signoff/fhrx-2to1/report.json --out $(DERIVATIVE_RESULTS)/views_check
 
-views-check: views-check-a0 views-check-b0 views-check-1228 views-check-2to1
+views-check: views-check-a0 views-check-b0 views-check-c0 views-check-1228 views-check-2to1
 
 # The check must fail on A0's views with the ingress budget 100 ps later, with
 # a view missing, with a sign-off figure that is not a number, and with a
@@ -422,7 +451,8 @@ views-check-selftest: views-a0
 	@grep "^FAIL" $(VIEWS_BAD)/check.txt
 	@echo "views check fails a moved budget, a missing view, a sign-off figure that is not a number and a timer without figures"
 
-.PHONY: views views-a0 views-b0 views-1228 views-2to1 views-check views-check-a0 views-check-b0 views-check-1228 \
+.PHONY: views views-a0 views-b0 views-c0 views-1228 views-2to1 views-check views-check-a0 views-check-b0 \
+	views-check-c0 views-check-1228 \
 	views-check-2to1 views-check-selftest
 
 # floorplan and scan targets on a placed layout
@@ -485,9 +515,10 @@ model:
 
 # The whole sign-off: the flow to GDS, the sign-off command, the project's own
 # checks of the targets that the command does not measure, then the B0 ECO on
-# the signed-off layout, its own sign-off and own checks, then the 1228.8 MHz
+# the signed-off layout, its own sign-off and own checks, then the C0 ECO on
+# B0's layout, its sign-off, own checks and proofs against B0 and A0, then the 1228.8 MHz
 # grade's layout, sign-off and own checks, the 2:1 outline derivative's
-# layout, sign-off and own checks, and the hand-off views of all four with
+# layout, sign-off and own checks, and the hand-off views of all five with
 # their plain timing check. SIGNOFF_FLAGS passes --release or --record to
 # every sign-off run.
 SIGNOFF_FLAGS ?=
@@ -497,21 +528,39 @@ SIGNOFF_FLAGS ?=
 # gets six cores.
 SIGNOFF_JOBS ?= 6
 
-signoff: all
+# The stepping chain A0, B0, C0 and the grade and derivative chain share no
+# build folder, so make -j2 runs them side by side after A0's flow.
+signoff: signoff-a0 signoff-b0 signoff-c0 signoff-1228 signoff-2to1
+	$(MAKE) views-check
+
+signoff-a0: all
 	signoff run signoff/fhrx.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 	$(MAKE) own-checks
+
+signoff-b0: signoff-a0
 	$(MAKE) eco-gds
 	signoff run signoff/fhrx-b0.toml -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/fhrx-b0 $(SIGNOFF_FLAGS)
 	$(MAKE) own-checks CHECK_DEF=$(ECO_RESULTS)/7_eco.def CHECK_SPEF=$(ECO_RESULTS)/7_eco.spef \
 		CHECKS_DIR=$(ECO_RESULTS)/checks
+
+signoff-c0: signoff-b0
+	$(MAKE) c0-inputs
+	signoff run signoff/fhrx-c0.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
+	$(MAKE) c0-own-checks
+	$(MAKE) c0-proofs
+
+signoff-1228: all
 	$(MAKE) grade-all
 	signoff run signoff/fhrx-1228.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 	$(MAKE) grade-own-checks
 	$(MAKE) lockstep
+
+signoff-2to1: signoff-1228
 	$(MAKE) 2to1-all
 	signoff run signoff/fhrx-2to1.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 	$(MAKE) 2to1-own-checks
-	$(MAKE) views-check
+
+.PHONY: signoff-a0 signoff-b0 signoff-c0 signoff-1228 signoff-2to1
 
 clean:
 	rm -rf $(RESULTS)
