@@ -8,9 +8,10 @@ patience = 3
 related_clocks = [["clk_core", "clk_cfg"]]
 
 # The ECO is proved against A0's synthesized netlist with the same patch,
-# which eqcheck proves equal to the patched RTL (make c0-proofs). Against the
-# resynthesized patched RTL, which differs from A0's synthesis throughout,
-# 12 registers of the prefix network stayed undecided at any patience.
+# which the equivalence checker proves equal to the patched RTL (make
+# c0-proofs). Against the resynthesized patched RTL, which differs from A0's
+# synthesis throughout, 12 registers of the prefix network stayed undecided
+# at patience 3 and 10.
 [files]
 synth = "build/fhrx_c0/synth_patched.v"
 def = "build/fhrx_c0/8_eco.def"
