@@ -10,7 +10,9 @@ specification and the ingress RTL added cases 17 to 20. A reading of the
 against the interface specification added case 26. A reading of the 2:1
 outline's plan and locked limits against the requirements, the released
 floorplan settings and the release records added cases 27 to 30, and the
-outline's first placement (run first-2to1) added case 31. Each row gives the
+outline's first placement (run first-2to1) added case 31. A reading of the
+C0 stepping's plan against the released RTL, B0's netlist and B0's
+sign-off configuration added cases 32 to 34. Each row gives the
 failing case, its severity, what was changed, and the test or run that covers
 it. Test names are runs of the testbench (``tb/``), model names are the Murphi
 models (``model/``). Every testbench run named here fails on at least one
@@ -313,3 +315,47 @@ the sign-off plants.
      - run first-2to1 (crossing report, 424 nets over the row against 0
        before the fix); runs route-2to1-2 to 7; the sign-off's transition
        check (run signoff-2to1-1)
+   * - 32
+     - The C0 frozen set and proof were taken over from B0. B0 freezes the
+       logic and proves its layout equal to A0's netlist, but C0 must differ
+       from B0 at 50 register inputs, so a frozen logic entry fails every C0
+       run. Freezing ``rtl/`` alone in main guards nothing either, since a
+       patch that also touched another module would pass.
+     - serious
+     - C0 freezes B0's clock tree, pins, pin order, outline and the place of
+       every B0 cell, not the logic. Make checks that the RTL patch changes
+       ``fhrx_expand.sv`` alone. The C0 layout netlist is proved equal to
+       the patched RTL itself, and B0's netlist against C0's must differ at
+       exactly the 50 expected register inputs.
+     - ``make patch-scope`` (and its self-test); the C0 sign-off's equiv,
+       rtl and frozen checks; ``make c0-diff`` (and its self-test)
+   * - 33
+     - An OR placed at the register inputs would act on cycles that load
+       nothing. ``sat_event`` is the slot's ``join_pop`` and
+       ``saturated``, cleared by the reset. With the replay buffer full and a
+       record with m = -128, e = 8 waiting in the rotator, an OR at the flop
+       input fires on every stall cycle, so ``SAT_COUNT`` counts the record
+       once per stall cycle and once more, and a one-cycle core reset with
+       that record waiting leaves ``SAT_COUNT`` at 1. B0 against C0 still
+       shows 50 points, so that proof cannot see it.
+     - serious
+     - The input structure is read from B0's netlist first. The slot data
+       flops load only through their clock gates, so their bit 0 takes the
+       patch's OR ahead of the scan mux inside the flop. The detects join
+       the slot's saturated term at an input of the gate that ANDs it with
+       ``join_pop`` and the reset, never at the flop.
+     - the C0 sign-off's equiv and rtl checks against the patched RTL; the
+       testbench's replay-full stall and core reset cases with such a record
+       waiting
+   * - 34
+     - The specification stayed at B0 while the C0 tests were to be written
+       from it. Written from the B0 specification, the case m = -128, e = 8
+       expects 0x8000 and no count, but C0 returns 0x8001 counted once.
+       Taking the rule from the RTL patch instead leaves the test no longer
+       independent, and the detector integrates from the same documents.
+     - serious
+     - The interface specification and the integration notes gained a C0
+       section with the clamp, the saturated-record rule and ``SAT_COUNT``,
+       written before the testbench patch. The testbench patch is written
+       from that section alone, not from the RTL patch.
+     - the C0 testbench patch (``eco/c0/tb.patch``) and its directed cases

@@ -1010,6 +1010,99 @@ release-2's build, and on the same path class, from the mask table's
 the logic and does not grow with the outline. Utilization is 50.6% at
 placement. The stage-by-stage comparison with A0 is in the run record.
 
+The C0 stepping
+---------------
+
+C0 is B0 with symmetric saturation: a product of the expansion clamps to
+-32767 and 32767, and a record is saturated when one of its 24 products was
+below -32767 or above 32767 (interface specification, C0 stepping). B0 has
+no spare cells, so C0 is a base-layer ECO on B0's routed layout, built by
+``eco/c0/eco.tcl`` into ``build/fhrx_c0/``. The RTL is ``rtl/`` with
+``eco/c0/rtl.patch``, which make applies to a copy in ``build/rtl_c0/`` and
+which may change ``fhrx_expand.sv`` alone (``make patch-scope``).
+
+Which values change
+~~~~~~~~~~~~~~~~~~~
+
+With m from -256 to 255 and e from 0 to 15, a product above 32767 gives
+0x7FFF in both steppings, and 32767 itself cannot occur, because m x 2^e is
+odd only for e = 0. A product below -32768 gives 0x8000 in B0 and 0x8001 in
+C0, saturated in both. A product of exactly -32768 gives 0x8000 unsaturated
+in B0 and 0x8001 saturated in C0. It comes from m = -2^(15-e) with e from 7
+to 15, nine (m, e) pairs for each mantissa. So a C0 value is the B0 value
+with bit 0 set where the B0 value is 0x8000, and a C0 record is saturated
+where the B0 record is or where one of its B0 values is 0x8000.
+
+The 50 register inputs
+~~~~~~~~~~~~~~~~~~~~~~
+
+``fhrx_expand`` expands the rotator's pair in one cycle into the slot
+registers ``data0`` and ``data1`` and the per-slot ``sat_event`` flops. The
+change reaches 50 register inputs: bit 0 of the 48 values (``data0`` and
+``data1`` bits 32r and 32r+16, r from 0 to 11) and the two ``sat_event``
+bits. It adds no register and no cycle. In B0's netlist:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Register input
+     - Structure in B0's netlist
+     - Where the patch acts
+   * - ``data0[16v]``, ``data1[16v]``, v from 0 to 23
+     - SDFHx1 scan flop, its scan mux inside the cell (D, SE, SI), clocked
+       by the slot's clock gate, which ``join_pop`` or the reset enables; no
+       hold mux
+     - an OR into the flop's D, so ahead of the scan mux, and the flop loads
+       only when its gate opens
+   * - ``sat_event[0]``, ``sat_event[1]``
+     - SDFHx1 on the ungated clock. D is an OA33 whose A inputs are one net,
+       ``join_pop`` AND the reset's complement, and whose B inputs are three
+       partial ORs of the slot's ``saturated``
+     - an OR into one B input, ahead of the AND with ``join_pop`` and the
+       reset, so a stall or reset cycle with a -32768 value in the rotator
+       sets nothing
+
+Detect and slack
+~~~~~~~~~~~~~~~~
+
+A B0 value is 0x8000 when bit 15 is set and bits 14 to 1 are clear (B0 never
+gives 0x8001). Read from the expanded value that detect would sit behind the
+clamp, and B0's worst setup slack at bits 15 to 1 of the 48 values is
+94.2 ps at SS (the ECO script's own timing of the B0 layout, which reads
+about 9.5 ps below the sign-off's). The detect and OR add three levels, about
+90 ps even in SLVT, and the first ECO built that way missed setup by 27 ps
+(run eco-c0-1). The detect is therefore taken from m and e, which come
+straight from the rotator's registers and settle long before the value:
+
+- hit = m8 and (e >= 7) and, for every mantissa bit j from 0 to 7, m_j is
+  clear unless e >= 15 - j. It marks m = -2^k with k at least 15 - e, so
+  every exact -32768 and some products below it.
+- low = m8 and (e >= 7) and some bit j with e >= 15 - j is clear. It marks
+  the other negative products of -32768 or less.
+- bit 0 of a value becomes b0 or hit or low, and a slot's 24 hits are ORed
+  into its saturated term.
+
+With e decoded once per slot, a value takes 14 cells and a slot 21 more, 714
+cells in all before repair, within the 2,000 cells that the ECO may add,
+resize or move. B0's worst slack at the ``sat_event`` inputs is 60.5 ps at
+SS, through the B1 input of slot 0's OA33, so the hits join at the input
+with the most slack (B3 of slot 0's gate at 102.5 ps, B2 of slot 1's at
+98.5 ps).
+
+Placement and repair
+~~~~~~~~~~~~~~~~~~~~
+
+Every B0 cell is locked for the whole ECO. A patch cell starts at the mean of
+the pins it reads or drives and is legalized around them. The patch nets and
+the rewired nets are routed with the rest of B0's routing kept, and then
+slew, setup (sizing and buffering the patch alone) and hold are repaired on
+extracted wires, as in the B0 ECO, in up to three passes of repair, reroute
+and extraction, because repair times a new buffer's nets before they have
+wires. Fill goes back in last. The C0 sign-off freezes B0's clock tree, pins,
+pin order, outline and the place of every B0 cell, proves the layout netlist
+equal to the patched RTL, and ``make c0-diff`` proves B0's netlist against
+C0's different at exactly the 50 inputs.
+
 Verification
 ------------
 
