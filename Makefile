@@ -505,7 +505,8 @@ model-test:
 
 # The CI's steps, each a target of its own; .ci/run counts them.
 CI_STEPS := bench model-test ci-flow equiv equiv-selftest early check-floorplan-selftest \
-	grade-ci-flow grade-early lockstep lockstep-selftest 2to1-ci-flow 2to1-early
+	grade-ci-flow grade-early lockstep lockstep-selftest 2to1-ci-flow 2to1-early \
+	patch-scope patch-scope-selftest model-test-c0 bench-c0-short bench-c0-b0-fails lockstep-c0 lockstep-c0-selftest
 
 ci: $(CI_STEPS)
 
