@@ -56,3 +56,17 @@ fhrx-b0,setup_slack_ns,0.042936
 fhrx-b0,synth_cells,34115
 fhrx-b0,timed_endpoints,40088
 fhrx-b0,wire_length_um,719415
+fhrx-c0,bench_records_per_kcycle,1142
+fhrx-c0,bench_tile_wait_cycles,76
+fhrx-c0,cell_area_um2,7706.35
+fhrx-c0,core_area_um2,47122.6
+fhrx-c0,die_area_um2,49492.7
+fhrx-c0,excepted_endpoints,0
+fhrx-c0,exceptions,2
+fhrx-c0,hold_slack_ns,0.009131
+fhrx-c0,period_ns,0.904
+fhrx-c0,power_mw,117.838
+fhrx-c0,setup_slack_ns,0.038004
+fhrx-c0,synth_cells,34829
+fhrx-c0,timed_endpoints,40088
+fhrx-c0,wire_length_um,739128
