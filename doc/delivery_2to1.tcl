@@ -1,4 +1,5 @@
 # Clock crossings, tree means and port slacks of the 2:1 outline at one corner: for corner in SS FF; do DELIVERY_CORNER=$corner sta -threads 4 -no_splash -exit doc/delivery_2to1.tcl; done
+# Another layout is named by DELIVERY_NETLIST, DELIVERY_SPEF and DELIVERY_SDC.
 
 source flow/settings.tcl
 
@@ -31,7 +32,11 @@ read_spef $spef
 # the mean arrival that the port budgets count from, so the reference register
 # can differ from the sign-off's and move a port's slack by a few ps.
 set ::clock_tree_built 1
-read_sdc constraints/fhrx_2to1_func.sdc
+set sdc constraints/fhrx_2to1_func.sdc
+if {[info exists ::env(DELIVERY_SDC)]} {
+    set sdc $::env(DELIVERY_SDC)
+}
+read_sdc $sdc
 
 set sta_recovery_removal_checks_enabled 1
 set sta_gated_clock_checks_enabled 1

@@ -1362,3 +1362,68 @@ record with e = 7 and an I mantissa of -256 gives 0x8001 where B0 gives
 the conjugate of 0x8000 itself can drop that step for C0; one that reads
 ``SAT_COUNT`` as a measure of overload sees the nine exact -32768 cases of
 every mantissa counted.
+
+Clock delivery and port timing
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+C0 keeps B0's clock trees, so its crossings and ports were measured as for
+the other layouts, with ``doc/delivery_2to1.tcl`` in a plain OpenSTA session
+on C0's routed netlist and the sign-off's extraction of run signoff-c0-1,
+with B0's functional constraints, and the same on B0's netlist and the
+extraction of run release-4 (``runs/excerpts/delivery_c0.txt``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Paths or ports
+     - Budget
+     - B0, setup SS / hold FF
+     - C0, setup SS / hold FF
+   * - ``clk_cfg`` to ``clk_core``
+     - one core period
+     - 667.2 / 31.3 ps
+     - 667.5 / 31.1 ps
+   * - ``clk_core`` to ``clk_cfg``
+     - one core period
+     - 305.8 / 23.7 ps
+     - 305.4 / 24.5 ps
+   * - ``s_axis_*`` inputs
+     - 360 ps in
+     - 46.2 / 14.9 ps
+     - 46.1 / 15.7 ps
+   * - ``s_axis_tready``
+     - 400 ps out
+     - 343.1 / 49.7 ps
+     - 343.2 / 48.8 ps
+   * - ``det_*`` inputs
+     - 405 ps in
+     - 222.4 / 18.7 ps
+     - 222.3 / 19.6 ps
+   * - ``det_*`` outputs
+     - 360 ps out
+     - 320.8 / 43.2 ps
+     - 320.9 / 43.1 ps
+   * - ``s_axil_*`` inputs
+     - 900 ps in, of ``clk_cfg``
+     - 561.3 / 28.0 ps
+     - 561.3 / 28.0 ps
+   * - ``s_axil_*`` outputs
+     - 900 ps out, of ``clk_cfg``
+     - 583.2 / 94.0 ps
+     - 583.2 / 94.0 ps
+   * - ``rst_core_n``, ``rst_cfg_n``
+     - half a period of their own clock
+     - 214.0 / 10.2 ps
+     - 214.4 / 10.2 ps
+   * - all paths
+     -
+     - 42.9 / 9.1 ps
+     - 38.0 / 9.1 ps
+
+Every port and crossing moves by less than 1.5 ps, so the 18 ps clock
+delivery budget of A0 and B0 stands for C0: the tightest crossing is still
+the read-data sample into ``clk_cfg`` at FF, 24.5 ps. The worst setup path
+of the block is now a patch path, from the rotator's exponent into bit 0 of
+a slot 1 value (``data1[224]``), at 38.0 ps, which the sign-off's timing
+gives too.
+
