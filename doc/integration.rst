@@ -1427,3 +1427,52 @@ of the block is now a patch path, from the rotator's exponent into bit 0 of
 a slot 1 value (``data1[224]``), at 38.0 ps, which the sign-off's timing
 gives too.
 
+
+Power and static drop
+~~~~~~~~~~~~~~~~~~~~~
+
+C0's power is taken as for A0, at TT on the ``workload`` run, with the
+specification's 5 mW for each SRAM on top of the kit model's figure.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - B0 (release-4)
+     - C0 (signoff-c0-1)
+   * - clock network
+     - 2.73 mW
+     - 2.74 mW
+   * - flops and latches
+     - 6.02 mW
+     - 6.05 mW
+   * - logic
+     - 9.54 mW
+     - 10.05 mW
+   * - SRAMs
+     - 98.97 mW
+     - 99.00 mW
+   * - total
+     - 117.26 mW
+     - 117.84 mW
+
+The patch's 1,156 cells add 0.5 mW of logic power, 0.5% of the block's.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rail
+     - Limit
+     - C0 block
+     - Left to the top
+   * - ``VDD``
+     - 3% (21 mV)
+     - 0.98% (6.89 mV), at an SRAM as in A0 and B0
+     - 2.0% (14.1 mV)
+   * - ``VSS``
+     - 3% (21 mV)
+     - 0.76% (5.31 mV)
+     - 2.2% (15.7 mV)
+
+Both rails' worst points are B0's, and each rail's drop rises by less than
+0.03 mV.
