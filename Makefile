@@ -149,6 +149,11 @@ $(RESULTS)/3_1_global_place.sum: $(RESULTS)/2_floorplan.sum flow/global_place.tc
 $(RESULTS)/3_1_global_place.odb: $(RESULTS)/3_1_global_place.sum
 	$(call stage,flow/global_place.tcl)
 
+# The scan chains are stitched in global placement, which writes their list.
+ifneq ($(GRADE),c0)
+$(RESULTS)/scan_chains.txt: $(RESULTS)/3_1_global_place.odb ;
+endif
+
 $(RESULTS)/3_place.sum: $(RESULTS)/3_1_global_place.sum flow/place.tcl flow/crossings.tcl \
 		$(SETTINGS) $(CONSTRAINTS) FORCE | $(RESULTS)/3_1_global_place.odb
 	$(stamp)
