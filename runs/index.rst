@@ -549,3 +549,58 @@ cell area without SRAMs.
      - 7,573 / 7,574 / 7,860 / 7,983
      - 52.17% / 52.17% / 52.78% / 52.17%
      - ``release_4.rst``
+   * - eco-c0-1
+     - before ad53ff1
+     - C0 ECO, detect of 0x8000 from bits 15 to 1, one repair pass
+     - -27.4 (own timing)
+     -
+     - +9.2
+     -
+     - 0
+     - 821 cells added
+     -
+     - ``eco_c0.rst``
+   * - eco-c0-2
+     - before ad53ff1
+     - C0 ECO, detect from m and e, one repair pass; 41 slew misses
+     - -6.6 (own timing)
+     -
+     - +9.2
+     -
+     - 0
+     - 1,124 cells added
+     -
+     - ``eco_c0.rst``
+   * - eco-c0-3
+     - ad53ff1
+     - C0 ECO, three repair passes, no slew miss; DEF 3849ed21
+     - +23.3 (own timing)
+     -
+     - +9.2
+     -
+     - 0
+     - 7,706 (1,156 cells added)
+     - 52.45%
+     - ``eco_c0.rst``
+   * - signoff-c0-layout
+     - ad53ff1
+     - sign-off of eco-c0-3 without bench, mutants, faults and power; equiv undecided at 12 prefix registers against the resynthesized RTL
+     - +38.0
+     - 0
+     - +9.1
+     -
+     - 0
+     - 7,706
+     - 52.45%
+     - ``eco_c0.rst``
+   * - signoff-c0-1
+     - c6ef25b
+     - SIGNOFF PASS of fhrx-c0 with the record, own checks, proofs, views check
+     - +38.0
+     - 0
+     - +9.1
+     -
+     - 0
+     - 7,706
+     - 52.45%
+     - ``signoff_c0.rst``
