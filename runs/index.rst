@@ -604,3 +604,14 @@ cell area without SRAMs.
      - 7,706
      - 52.45%
      - ``signoff_c0.rst``
+   * - rebuild-5
+     - 560fe3f
+     - the five layouts from a clean clone, without sign-off: every routed DEF byte for byte as release-4 and eco-c0-3 (``excerpts/rebuild_5.txt``); release-5, the release 1.3 run, was stopped unfinished
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+     - README, Release 1.3
