@@ -606,7 +606,7 @@ cell area without SRAMs.
      - ``signoff_c0.rst``
    * - rebuild-5
      - 560fe3f
-     - the five layouts from a clean clone, without sign-off: every routed DEF byte for byte as release-4 and eco-c0-3 (``excerpts/rebuild_5.txt``); release-5, the release 1.3 run, was stopped unfinished
+     - the five layouts from a clean clone, without sign-off: every routed DEF byte for byte as release-4 and eco-c0-3 (``excerpts/rebuild_5.txt``); release-5, the first release 1.3 run, was stopped unfinished
      -
      -
      -
@@ -615,3 +615,25 @@ cell area without SRAMs.
      -
      -
      - README, Release 1.3
+   * - release-6
+     - 47b16fb, clean clone
+     - make -j2 signoff under the release bars, stopped after 64 minutes: the clone had no copy of the specification's limits beside it, so the lock check had nothing to compare; A0 and the grade had given SIGNOFF PASS
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``release_7.rst``
+   * - release-7
+     - 47b16fb (v1.3), clean clone
+     - make -j2 signoff under the release bars, five configurations: A0, B0, C0, the grade and the 2:1 outline SIGNOFF PASS each, every layout byte for byte as before; grade utilization open; release 1.3
+     - +42.9 / +42.9 / +38.0 / +48.8 / +68.8
+     - 0
+     - +14.1 / +9.1 / +9.1 / +6.3 / +8.5
+     - 0
+     - 0
+     - 7,573 / 7,574 / 7,706 / 7,860 / 7,983
+     - 52.17% / 52.17% / 52.45% / 52.78% / 52.17%
+     - ``release_7.rst``
