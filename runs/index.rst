@@ -1,11 +1,11 @@
 Runs
 ====
 
-Each row is one run of the flow or of the sign-off on the whole design. WNS,
-TNS and hold are at SS for setup and the worst corner for hold, in ps; the
-placed rows use estimated wires and ideal clocks, the routed rows the flow's
-own extraction, and the sign-off rows the sign-off's. Area is the standard
-cell area without SRAMs.
+Each row is one run of the flow, the sign-off or the simulator on the whole
+design. WNS, TNS and hold are at SS for setup and the worst corner for hold,
+in ps; the placed rows use estimated wires and ideal clocks, the routed rows
+the flow's own extraction, and the sign-off rows the sign-off's. Area is the
+standard cell area without SRAMs.
 
 .. list-table::
    :header-rows: 1
@@ -637,3 +637,14 @@ cell area without SRAMs.
      - 7,573 / 7,574 / 7,706 / 7,860 / 7,983
      - 52.17% / 52.17% / 52.45% / 52.78% / 52.17%
      - ``release_7.rst``
+   * - probe-1
+     - c9ad030
+     - simulation probes of the RTL for the interface specification's rules: drain after a cut section (96 cases), input gap after a section with one active beam (285 cases), tile timing (2,073 tiles), ``STALL_COUNT`` (3 runs)
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``probe_1.rst``
