@@ -61,10 +61,12 @@ the sign-off plants.
      - Hold repaired to 5 ps in A0 leaves about 2,000 endpoints failing the
        10 ps hold uncertainty of B0, more than the ECO's 2,000 cells.
      - serious
-     - The A0 flow repairs hold to a 10 ps margin at SS and FF in both modes,
-       and slew toward 90 ps, within the 8% hold-buffer share.
-     - run ``signoff-2`` (worst hold +13.3 ps at FF, so no endpoint is
-       within 10 ps); run ``eco-b0``, which met B0 with 179 cells changed
+     - The A0 flow repairs hold at SS and FF in both modes to 11 ps beyond
+       the 5 ps uncertainty, and data slew to 86 ps, within the 8%
+       hold-buffer share.
+     - run ``release-7`` (A0's worst hold +14.1 ps with 5 ps uncertainty,
+       B0's +9.1 ps with 10 ps after an ECO of 12 added and 3 resized
+       cells)
    * - 5
      - A ready flop with a synchronous clear is still high on the first edge
        that samples the reset, and gating ready with the reset port breaks

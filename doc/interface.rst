@@ -170,7 +170,8 @@ and no start beat before it. A malformed section is one of these:
 - long: beat ``1 + P`` has no tlast. The beats after it are accepted and
   dropped up to and including the next beat with tlast, or up to but not
   including the next start beat, whichever comes first. They belong to the
-  section and are not counted in ``DISCARD_COUNT``.
+  section and are not counted in ``DISCARD_COUNT``. A start beat ends the tail
+  even when it has tlast, and is then a one-beat section of its own.
 
 A malformed section gives no tile: the half it was written to returns to free
 once its records have drained, and ``MALFORMED_COUNT`` counts it once. The
@@ -183,21 +184,33 @@ Flow control
 ~~~~~~~~~~~~
 
 ``s_axis_tready`` is a register output. It is low in reset, and otherwise falls
-only when the block cannot take more data: the input buffer is full, because
-the start beat of a section waits until a tile half is free, because the
-pipeline stalls on bank conflicts, or for a few cycles after a malformed
-section while its records drain. The beat after a malformed section, the start
-beat that cut it included, waits in the input buffer until then.
+only when the input buffer is full. The buffer fills in these cases and in no
+other:
+
+- The start beat of a section waits until a tile half is free.
+- The pipeline stalls on bank conflicts.
+- The records of a malformed section drain, for a few cycles. The beat after
+  the section, the start beat that cut it included, waits in the input buffer
+  until then.
+- A well-formed section with one active beam has its payload beat directly
+  after mask beat 1. If that payload beat is accepted at edge e, then of beats
+  offered back to back after it none is accepted at edge e + 3.
 
 The drain after a malformed section takes an exact number of cycles when no
 bank conflict stalls the pipeline and the other half is free. Let edge e
 accept the beat that ends the section (its tlast beat, or the start beat that
-cut it), and edge m the beat that completed its last whole record. If the next
-section is offered back to back, its third beat is accepted at edge
-max(e + 4, m + 7), or at e + 4 when no whole record arrived, so
-``s_axis_tready`` is high again from edge max(e + 3, m + 6) or e + 3. For
-example, a section with every beam active whose tlast comes early on payload
-beat k has m = e, and the next section's third beat is accepted at e + 7. With every
+ended it), and edge m the beat that completed its last whole record. The next
+section is offered back to back when its beats are offered one per cycle from
+its start beat, and that start beat either directly follows the tlast beat or
+is itself the beat at edge e, whatever pause came before it. Its third beat is
+then accepted at edge e + 4 when no whole record arrived. Otherwise it is
+accepted at edge max(e + 5, m + 7) after a section cut by a start beat before
+beat ``1 + P``, and at edge max(e + 4, m + 7) after any other malformed
+section. ``s_axis_tready`` is high again from the edge before. For example, a
+section with every beam active whose tlast comes early on payload beat k has
+m = e, and the next section's third beat is accepted at e + 7. If instead a
+start beat cuts a section with every beam active after a pause of two cycles or
+more, e is at least m + 3 and the third beat is accepted at e + 5. With every
 beam active and a free half the block takes one beat per cycle without a gap.
 
 The input buffer holds two beats. A section whose start beat waits for a half
@@ -279,14 +292,17 @@ while ``det_tile_ready`` is high. If the release is sampled at edge n:
 - ``det_tile_ready`` and ``det_req_ready`` are low from edge n to at least
   edge n+1, so no request is accepted at edge n+1;
 - the next tile, if one is waiting, is presented at edge n+1 at the earliest,
-  so ``det_tile_ready`` can be high again in the cycle after edge n+1;
+  so ``det_tile_ready`` can be high again in the cycle after edge n+1. A tile
+  that is ready by edge n is presented at edge n+1;
 - the released half is free again at edge n+3, once the SRAM reads of every
   request accepted up to edge n are done, and the next section can bind to it
   from then on.
 
 While ``det_rsp_valid`` is low, ``det_rsp_data`` holds the last response,
 and ``det_tile_tag`` holds the tag of the last tile presented while
-``det_tile_ready`` is low. Both are zero after a core reset.
+``det_tile_ready`` is low. Both are zero after a core reset. At the first edge
+that samples ``rst_core_n`` low they may take the response or tag that was due
+there.
 
 A release while ``det_tile_ready`` is low is ignored. A request while
 ``det_req_ready`` is low is not accepted and has no effect; with no tile ready,
@@ -296,10 +312,15 @@ waits for the next tile.
 Timing of a tile
 ~~~~~~~~~~~~~~~~
 
-A section's tile is presented at most 10 cycles after the edge at which its
-last beat was accepted, when its half had no bank conflict and no other tile
-is held by the detector. Inside, a record's last beat reaches its SRAM write in
-at most 8 cycles, and the tile-ready flop follows the last write.
+A record of beam b in PRB p belongs to bank group g = b[0] xor p[0]. A
+section's tile is presented at most 10 cycles after the later of the edge at
+which its last beat was accepted and the edge at which it took a half, when
+three conditions hold. In every run of consecutive records, taken over the
+section before it and this one, one bank group outnumbers the other by at most
+two. The section's last eight records (all of them, if it has fewer) alternate
+between the groups. The detector has released every earlier tile by that
+edge. Inside, a record's last beat reaches its SRAM write in at most 8 cycles,
+and the tile-ready flop follows the last write.
 
 A tile is read in 512 cycles at one request per cycle, plus three cycles of
 latency and one of release turnaround. A section with every beam active takes
@@ -392,7 +413,9 @@ output is a register.
      - RO
      - 0
      - ``[1:0]`` half 0 state, ``[3:2]`` half 1 state: 0 free, 1 filling,
-       2 ready, 3 held by the detector (and until its reads have returned)
+       2 ready, 3 held by the detector (and until its reads have returned).
+       When both halves are free, a section takes the one bound less
+       recently, half 0 first after a core reset.
    * - 0x010
      - ``SAT_COUNT``
      - RW
@@ -404,7 +427,9 @@ output is a register.
      - RW
      - 0
      - Core cycles in which a new record could not advance because the
-       replay buffer was full
+       replay buffer was full. It stays zero while in every run of
+       consecutive records one bank group outnumbers the other by at most
+       two. Otherwise the exact count is not specified.
    * - 0x018
      - ``MALFORMED_COUNT``
      - RW

@@ -112,14 +112,26 @@ and stays in the head flop while the framer drains (DRAIN) exactly as after an
 early tlast. The framer then returns to MASK0 and takes it as the next
 section's mask beat 0. A long section stays in PAYLOAD after its expected last
 beat and takes the beats up to its tlast or up to the next start beat, and no
-record comes of them.
+record comes of them. A start beat ends the tail even when it has tlast, and
+then is a one-beat section of its own.
+
+N is summed from the mask table's PRB counts and registered two edges after
+mask beat 1. A tlast on the payload beat directly after mask beat 1 is taken
+before then and sends the framer to CHECK, where the length is compared. CHECK
+takes no beat. When the section is well formed, and so has one active beam,
+the input buffer fills for that cycle and ``s_axis_tready`` falls once. When
+it was truncated, the drain that follows covers that cycle.
 
 The window closes a section only on a forwarded beat with tlast, and the start
 beat that cuts a section in PAYLOAD never reaches the window. The framer
 therefore sends the window an end-of-section pulse on that abort, which closes
 the section as tlast would: the whole records leave and a partial one is
 dropped. Without it the window would stay open, the drain would never end and
-``s_axis_tready`` would stay low.
+``s_axis_tready`` would stay low. The pulse sets the window's last-beat flag,
+and the window closes from that flag a cycle later, whereas the dropped tail of
+a long section closes on the pulse itself. So the drain after a section cut at
+a payload beat can take one cycle more than after a tail that a start beat
+ended (interface specification, Flow control).
 
 Each beat dropped in MASK0 is one event for ``fhrx_counters``, which counts it
 on ``clk_core`` with its own clear bit and near-full flag, like the other
@@ -136,14 +148,15 @@ Tile ownership
 ~~~~~~~~~~~~~~
 
 Each half is free, filling, ready or held. A section binds to a free half when
-its start beat leaves the skid buffer. Until a half is free, that beat
-waits there and ``s_axis_tready`` falls once the skid buffer is full. The
-half's active bitmap is written from the two mask beats as they pass, so it
-never depends on what the mask table holds later. A half becomes ready when its
-section ended on the expected beat and all of its records have been written,
-and is then presented to the detector in binding order. It stays held after
-the release until every accepted read has returned its data, and only then is
-free again.
+its start beat leaves the skid buffer. When both halves are free it takes the
+one bound less recently, half 0 first after a core reset. Until a half is
+free, that beat waits there and ``s_axis_tready`` falls once the skid buffer
+is full. The half's active bitmap is written from the two mask beats as they
+pass, so it never depends on what the mask table holds later. A half becomes
+ready when its section ended on the expected beat and all of its records have
+been written, and is then presented to the detector in binding order. It stays
+held after the release until every accepted read has returned its data, and
+only then is free again.
 
 A malformed section returns its half to free once none of its records is left
 in the pipeline or the replay buffer. The framer holds the next beat, which
@@ -370,8 +383,8 @@ endpoints sit just above the repair margin, so an A0 repaired to 5 ps would
 leave nearly every repaired endpoint failing B0. Scan designs in ASAP7 take
 about one hold buffer for each 3.6 flops, and the 888 SRAM inputs need 55 ps of
 hold, which together are about 2,000 endpoints. The A0 flow therefore repairs
-hold to a 10 ps margin at SS and FF in both modes and slew toward 90 ps, while
-the hold buffers stay under 8% of cell area.
+hold at SS and FF in both modes to 11 ps beyond its 5 ps uncertainty, and data
+slew to 86 ps, while the hold buffers stay under 8% of cell area.
 
 Outline
 ~~~~~~~

@@ -259,7 +259,8 @@ with_scan_enable_switching {
 }
 
 # hold
-# Repairing to 10 ps keeps endpoints clear of a later 10 ps hold uncertainty.
+# The margin is beyond the hold uncertainty. In A0 it keeps endpoints clear of
+# the 10 ps uncertainty that B0 adopts.
 proc cell_area {} {
     set area 0.0
     foreach inst [[ord::get_db_block] getInsts] {
