@@ -192,9 +192,13 @@ other:
 - The records of a malformed section drain, for a few cycles. The beat after
   the section, the start beat that cut it included, waits in the input buffer
   until then.
-- A well-formed section with one active beam has its payload beat directly
-  after mask beat 1. If that payload beat is accepted at edge e, then of beats
-  offered back to back after it none is accepted at edge e + 3.
+- A well-formed section with one active beam has its payload beat accepted at
+  edge e, and either its mask beat 1 was accepted at edge e - 1 or
+  ``s_axis_tready`` was low at edge e - 1. Then of beats offered one per cycle
+  from edge e + 1 none is accepted at edge e + 3. The second condition comes
+  when the sender holds the payload beat while the section's start beat and
+  mask beat 1 wait in the input buffer, for example for a free half or for the
+  drain of the section before it.
 
 The drain after a malformed section takes an exact number of cycles when no
 bank conflict stalls the pipeline and the other half is free. Let edge e
@@ -209,9 +213,10 @@ beat ``1 + P``, and at edge max(e + 4, m + 7) after any other malformed
 section. ``s_axis_tready`` is high again from the edge before. For example, a
 section with every beam active whose tlast comes early on payload beat k has
 m = e, and the next section's third beat is accepted at e + 7. If instead a
-start beat cuts a section with every beam active after a pause of two cycles or
-more, e is at least m + 3 and the third beat is accepted at e + 5. With every
-beam active and a free half the block takes one beat per cycle without a gap.
+start beat cuts a section with every beam active after at least one whole
+record and a pause of two cycles or more, e is at least m + 3 and the third
+beat is accepted at e + 5. With every beam active and a free half the block
+takes one beat per cycle without a gap.
 
 The input buffer holds two beats. A section whose start beat waits for a half
 takes that half at the edge after it becomes free. So after a release sampled
